@@ -1,0 +1,167 @@
+==========================
+Design review of the plan
+==========================
+
+The plan was reviewed twice before design work, each time by working concrete
+cases through it. The first review found R1 to R18, the second D1 to D5. Every
+fix below is part of the design specification. The last column names the bench
+run (``+test=NAME``, with the phase it prints) or the flow step that covers the
+finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A floor that learns only from clean symbols never moves after a +6 dB
+       load step, and from a floor of 0 every symbol is hit.
+     - serious
+     - The floor updates every frame with the energy clipped to the hit
+       threshold times the floor, starting from ``FLOOR_INIT``.
+     - ``floor`` (phases R1 load step, R1 floor from reset)
+   * - R2
+     - A carrier at bin 100.5, 30 dB up, leaks into bins 98 to 103 and takes
+       six trackers.
+     - serious
+     - A bin requests only as a local maximum, and the guard refuses bins near
+       a tracked bin.
+     - ``acquire`` (phase R2 off-centre carrier)
+   * - R3
+     - A one-tap notch at the bin centre cancels a carrier 25 kHz off centre
+       by about 3 dB.
+     - serious
+     - Slow frequency trim from the amplitude's rotation, outside the loop;
+       the phase steps on valid samples only.
+     - ``offcentre`` (phase R3)
+   * - R4
+     - Gate simulation starts SRAMs at all ones, so every bin reads as
+       tracked and the statistics as saturated.
+     - serious
+     - Clear sweep of the flag memory and statistics after reset and after
+       BIST; every accumulator gated by valid data.
+     - ``reset_traffic`` (phase R4), sign-off gate simulation
+   * - R5
+     - A ring write raised before a core reset lands after the release.
+     - serious
+     - Core reset state synchronized into the ring node, which answers not
+       accepted and drops the request; the core takes a request only after
+       seeing it low; minimum reset lengths.
+     - ``reset_ring`` (phase R5), ``reset_min``
+   * - R6
+     - A BIST start in traffic breaks the macros' ``BIST_EN`` rule and feeds
+       test patterns to the demapper; so does a TAP reset in mid-test.
+     - serious
+     - Start accepted only when disabled and flushed; collars idle around
+       every ``BIST_EN`` change; a TAP reset leaves the test running.
+     - ``bist_tap`` (phases R6 refused in traffic, R6 trst_n mid-test),
+       wrapper assertion
+   * - R7
+     - The statistics row (4804 um) is longer than a 4:1 outline at 5.5 mm2.
+     - serious
+     - Two 512x32 statistics macros move to the middle row.
+     - floorplan check in CI on every placed layout
+   * - R8
+     - A scan mux on the SRAM read path uses the 0.2 ns left after clock to
+       output.
+     - serious
+     - Read data goes straight into a scan flop at the macro edge.
+     - slow-corner setup after placement
+   * - R9
+     - A refused request is never retried, so a tracker freed later stays idle.
+     - serious
+     - A bin requests in every frame while the condition holds.
+     - ``acquire`` (phase R9 carriers beyond trackers)
+   * - R10
+     - Flags change two symbols ahead of the bins they describe.
+     - moderate
+     - Trackers start and stop at frame starts; flag changes carry their
+       first frame.
+     - ``acquire`` (phase R10 flags across assign and retire)
+   * - R11
+     - A flag write lands on the word the output reads on the other port.
+     - moderate
+     - Pending changes are applied as bins are read; the write follows.
+     - two-port wrapper assertion, active in every run
+   * - R12
+     - Both ports of a two-port macro in one March element collide.
+     - moderate
+     - Port A is tested, then port B.
+     - two-port wrapper assertion in ``bist`` and ``bist_tap``
+   * - R13
+     - ``tdo`` launched on the falling edge misses a 25 ns output budget.
+     - moderate
+     - ``tdo`` launched on the rising edge; the chip's TAP retimes it.
+     - sign-off timing of ``tdo`` in every mode (after routing)
+   * - R14
+     - Flush samples update the floor and statistics and leave a spurious
+       symbol.
+     - moderate
+     - Flush frames are tagged and skip the floor, statistics, allocator and
+       ``out_valid``.
+     - ``flush`` (phase R14)
+   * - R15
+     - A taper change after the prefix tail was stored gives weights summing
+       to 1.9; an early start leaves the FFT out of step.
+     - moderate
+     - Settings copied at the frame start; an early start finishes the frame
+       with zeros, flags it and drops the new symbol.
+     - ``framing`` (phases R15)
+   * - R16
+     - In shift, ``tck`` reaches core flops 2 ns after the TAP's flops, outside
+       the port skew window.
+     - moderate
+     - ``scan_in`` and ``scan_out`` retimed on the TAP's branch with a lockup
+       latch.
+     - sign-off clock checks in ``shift`` (after routing)
+   * - R17
+     - ``bist`` mode had no ``ring_clk``; functional ports had no clock in
+       ``shift``.
+     - minor
+     - Every mode defines all three clocks and times every port.
+     - ``signoff run --early`` in CI, every mode
+   * - R18
+     - Samples taken while the core is in reset reach the output.
+     - minor
+     - Samples are discarded until reset release and the end of the sweep,
+       then the block waits for a symbol start.
+     - ``reset_traffic`` (phase R18)
+   * - D1
+     - After a quiet channel the floor rounds to 0 and stays there, so every
+       later symbol is hit.
+     - serious
+     - The floor is clamped to ``FLOOR_MIN`` and has 12 fraction bits, so a
+       clipped update always raises it from the minimum.
+     - ``floor`` (phase D1 silence then full load)
+   * - D2
+     - Leakage bins below a strong carrier reach the persistence limit with
+       the carrier's bin and take the tracker first, in bin order.
+     - serious
+     - Requests are collected over the frame and granted strongest first,
+       with the guard applied after each grant.
+     - ``acquire`` (phase D2 strongest bin first)
+   * - D3
+     - The clear sweep after BIST zeroes the flag of a tracker that keeps
+       running, so its bin leaves unflagged.
+     - serious
+     - The sweep after BIST also releases every tracker and drops pending
+       requests and flag changes.
+     - ``bist`` (phase D3 BIST after lock)
+   * - D4
+     - A flag change for bin 3 waits behind the output's read of word 0, so
+       bin 3 leaves with the old flag.
+     - moderate
+     - Pending changes are applied to the bins as they are read, by bin and
+       frame number.
+     - ``acquire`` (phase D4 flags at bins 0 and 2047)
+   * - D5
+     - A ring reset during a write clears the payload while the core's
+       synchronizer already holds the request.
+     - moderate
+     - The payload has no reset and is held until the core has seen the
+       request low.
+     - ``reset_ring`` (phase D5 ring reset during write)

@@ -1,0 +1,201 @@
+"""Self-tests of the reference model."""
+
+import sys
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import ins_model as m  # noqa: E402
+
+
+def quantize(values):
+    real = np.clip(np.round(values.real), -32768, 32767).astype(np.int64)
+    imag = np.clip(np.round(values.imag), -32768, 32767).astype(np.int64)
+    return real, imag
+
+
+def ofdm_symbol(rng, rms, cp):
+    points = (rng.choice([-1.0, 1.0], m.POINTS) + 1j * rng.choice([-1.0, 1.0], m.POINTS)) / np.sqrt(2)
+    body = np.fft.ifft(points) * np.sqrt(m.POINTS) * rms
+    return np.concatenate([body[m.POINTS - cp:], body])
+
+
+def feed(model, samples, symbol_length, rate=1.0, phase_offset=0):
+    """Send samples with a symbol start every symbol_length samples, taking
+    a cycle with no sample whenever the valid pattern says so."""
+    real, imag = quantize(samples)
+    phase = 0.0
+    k = 0
+    while k < len(real):
+        phase += rate
+        if phase >= 1.0:
+            phase -= 1.0
+            start = (k + phase_offset) % symbol_length == 0
+            model.sample(1, int(start), int(real[k]), int(imag[k]))
+            k += 1
+        else:
+            model.sample(0, 0, 0, 0)
+
+
+def make_model(trackers=6, **settings):
+    model = m.Model(trackers)
+    for address, value in settings.items():
+        model.write(getattr(m, address), value)
+    return model
+
+
+def reserve(model, index, bin_index):
+    tracker = model.canceller.trackers[index]
+    tracker.reserved = True
+    tracker.bin = bin_index
+
+
+# FFT
+
+def test_fft_matches_numpy():
+    rng = np.random.default_rng(11)
+    real = rng.integers(-12000, 12000, m.POINTS)
+    imag = rng.integers(-12000, 12000, m.POINTS)
+    out_r, out_i, clamped = m.fft(real, imag, 0x7FF)
+    reference = np.fft.fft(real + 1j * imag) / m.POINTS
+    expected = reference[m.BITREV]
+    assert clamped == 0
+    assert np.max(np.abs(out_r - expected.real)) <= 4.0
+    assert np.max(np.abs(out_i - expected.imag)) <= 4.0
+    assert np.sqrt(np.mean(np.abs(out_r + 1j * out_i - expected) ** 2)) < 1.5
+
+
+def test_fft_position_holds_bitreversed_bin():
+    n = np.arange(m.POINTS)
+    for bin_index in (1, 3, 700, 1024, 2047):
+        tone = 16000 * np.exp(2j * np.pi * bin_index * n / m.POINTS)
+        real, imag = quantize(tone)
+        out_r, out_i, _ = m.fft(real, imag, 0x7FF)
+        position = int(np.argmax(out_r * out_r + out_i * out_i))
+        assert position == m.bitrev11(bin_index)
+        assert abs(out_r[position] - 16000) <= 4
+
+
+# window
+
+def test_clean_cyclic_symbol_passes_taper():
+    rng = np.random.default_rng(5)
+    cp = 64
+    body = rng.integers(-9000, 9000, m.POINTS) + 1j * rng.integers(-9000, 9000, m.POINTS)
+    symbol = np.concatenate([body[m.POINTS - cp:], body])
+    next_symbol = np.concatenate([body[m.POINTS - cp:], body])
+    model = make_model(CP_LEN=cp, TAPER=3, CTRL=1)
+    feed(model, np.concatenate([symbol, next_symbol[:1]]), cp + m.POINTS)
+    frame = model.frames[0]
+    plain_r, plain_i, _ = m.fft_natural(body.real.astype(np.int64), body.imag.astype(np.int64), 0x7FF)
+    assert frame.taper == 32
+    assert np.array_equal(frame.out_r, plain_r)
+    assert np.array_equal(frame.out_i, plain_i)
+
+
+def test_taper_changes_a_broken_prefix():
+    rng = np.random.default_rng(6)
+    window_r = rng.integers(-9000, 9000, m.POINTS)
+    window_i = rng.integers(-9000, 9000, m.POINTS)
+    blended_r = window_r.copy()
+    blended_i = window_i.copy()
+    m.apply_taper(blended_r, blended_i, [0] * 32, [0] * 32, 32, m.POINTS)
+    assert np.array_equal(blended_r[:m.POINTS - 32], window_r[:m.POINTS - 32])
+    assert not np.array_equal(blended_r[m.POINTS - 32:], window_r[m.POINTS - 32:])
+
+
+# canceller
+
+def test_bin_centre_carrier_cancelled():
+    model = make_model(CTRL=1)
+    reserve(model, 0, 300)
+    model.cycle_log = []
+    n = np.arange(6 * m.POINTS)
+    carrier = 3000 * np.exp(2j * np.pi * 300 * n / m.POINTS + 0.7j)
+    feed(model, carrier, m.POINTS)
+    log = np.array(model.cycle_log[-m.POINTS:], dtype=np.float64)
+    carrier_power = np.mean(log[:, 1] ** 2 + log[:, 2] ** 2)
+    residual_power = np.mean(log[:, 3] ** 2 + log[:, 4] ** 2)
+    assert 10 * np.log10(carrier_power / residual_power) > 40
+
+
+def test_offcentre_carrier_cancelled_with_trim():
+    # MU 10, TRIM_STEP 1024 and TRIM_INTERVAL 2 reach about 30 dB with the
+    # carrier 30 dB above the data of a bin
+    rng = np.random.default_rng(3)
+    cp = 192
+    model = make_model(CP_LEN=cp, TAPER=2, MU=10, TRIM_STEP=1024, TRIM_INTERVAL=2,
+                       FLOOR_INIT_HI=0x100, CTRL=1)
+    reserve(model, 0, 400)
+    model.cycle_log = []
+    frames = 12
+    data = np.concatenate([ofdm_symbol(rng, 2000, cp) for _ in range(frames)])
+    n = np.arange(len(data))
+    carrier = 1400 * np.exp(2j * np.pi * 400.5 * n / m.POINTS + 0.3j)
+    feed(model, data + carrier, cp + m.POINTS, rate=1024 / 1300)
+    log = np.array([entry[1:] for entry in model.cycle_log if entry[0]], dtype=np.float64)
+    settled = slice(7 * (cp + m.POINTS), None)
+    error = (log[settled, 2] - log[settled, 0]) + 1j * (log[settled, 3] - log[settled, 1]) + carrier[settled]
+    depth = 10 * np.log10(np.mean(np.abs(carrier[settled]) ** 2) / np.mean(np.abs(error) ** 2))
+    print(f"off-centre depth {depth:.1f} dB")
+    assert depth > 26
+    assert abs(model.canceller.trackers[0].freq / 2 ** 21 - 400.5) < 0.05
+
+
+# floor
+
+def test_floor_recovers_from_silence():
+    rng = np.random.default_rng(8)
+    floor_min = 0x4000
+    model = make_model(FLOOR_SHIFT=1, FLOOR_MIN_LO=floor_min, FLOOR_INIT_HI=0x40,
+                       PERS_LIMIT=255, CTRL=1)
+    silence = rng.normal(0, 20, 6 * m.POINTS) + 1j * rng.normal(0, 20, 6 * m.POINTS)
+    load = np.concatenate([ofdm_symbol(rng, 2000, 0) for _ in range(9)])
+    feed(model, np.concatenate([silence, load, load[:1]]), m.POINTS)
+    frames = model.frames
+    assert model.floor >> 12 >= 1 << 20
+    assert all(not frame.hit for frame in frames[:6])
+    hits = [frame.hit for frame in frames[6:]]
+    assert hits[0]
+    assert not any(hits[6:])
+    energy = int((frames[-1].out_r ** 2 + frames[-1].out_i ** 2).sum())
+    assert energy // 3 <= model.floor >> 12 <= energy * 2
+
+
+def test_floor_sits_at_minimum_in_silence():
+    floor_min = 0x4000
+    model = make_model(FLOOR_SHIFT=1, FLOOR_MIN_LO=floor_min, PERS_LIMIT=255, CTRL=1)
+    feed(model, np.zeros(25 * m.POINTS + 1, dtype=complex), m.POINTS)
+    assert model.floor == floor_min << 12
+
+
+# allocator
+
+def test_seventh_carrier_gets_freed_tracker():
+    rng = np.random.default_rng(2)
+    model = make_model(PERS_LIMIT=1, RETIRE_SYMS=1, FLOOR_INIT_HI=0x60, CTRL=1)
+    bins = [200, 500, 800, 1100, 1400, 1700, 1900]
+    amplitudes = [1000, 1000, 1000, 1000, 1000, 1000, 600]
+    stopped = 2
+    frames = 13
+    n = np.arange(frames * m.POINTS + 1)
+    signal = rng.normal(0, 300, len(n)) + 1j * rng.normal(0, 300, len(n))
+    for index, (bin_index, amplitude) in enumerate(zip(bins, amplitudes)):
+        tone = amplitude * np.exp(2j * np.pi * bin_index * n / m.POINTS + 0.4j * index)
+        if index == stopped:
+            tone[7 * m.POINTS:] = 0
+        signal = signal + tone
+    feed(model, signal[:5 * m.POINTS + 1], m.POINTS)
+    trackers = model.canceller.trackers
+    freed = next(k for k, tracker in enumerate(trackers) if tracker.bin == bins[stopped])
+    assert model.frames[4].ingress == frozenset(bins[:6])
+    assert model.refused_count >= 1
+
+    feed(model, signal[5 * m.POINTS + 1:], m.POINTS, phase_offset=1)
+    retire_frame = next(f.number for f in model.frames if bins[stopped] not in f.ingress and f.number > 4)
+    start_frame = next(f.number for f in model.frames if bins[6] in f.ingress)
+    assert start_frame == retire_frame + 1
+    assert trackers[freed].active and trackers[freed].bin == bins[6]
+    assert model.frames[-1].ingress == frozenset(bins[:stopped] + bins[stopped + 1:])
