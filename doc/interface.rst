@@ -1,6 +1,6 @@
-=====================================
+======================================
 Coelacanth-INS interface specification
-=====================================
+======================================
 
 This page gives everything that can be seen at the ports and registers of
 ``ins``. The data path and its arithmetic are in the design specification
@@ -184,6 +184,17 @@ Accesses
   written while the core uses it takes the new value from the next cycle,
   except the framing settings (``CP_LEN``, ``TAPER``, ``FFT_SCALE``), which are
   copied at each frame start and so take effect at the next frame.
+* The loop settings (``MU``, ``TRIM_STEP``, ``TRIM_INTERVAL``, ``LOCK_THR``,
+  ``RETIRE_SYMS``) can be written at any time and take effect from the next
+  cycle.
+* The settings read by the units after the FFT (``GUARD``, ``PERS_THR``,
+  ``PERS_LIMIT``, ``HIT_THR``, ``FLOOR_SHIFT``, ``FLOOR_MIN_LO``,
+  ``FLOOR_MIN_HI``, ``STAT_SHIFT``, ``ERASE_K2``, ``WARMUP``) must be written
+  only while the block is idle (disabled and flushed). A write to one of them
+  during traffic takes effect at a frame that is not defined.
+* ``HIT_COUNT``, ``REFUSED_COUNT``, ``FFT_SAT``, ``FLOOR_LO`` and
+  ``FLOOR_HI`` are exact only while the block is idle. Read during traffic,
+  they may not yet include the frames in flight.
 
 Register map
 ------------
@@ -213,8 +224,10 @@ All registers are 16 bits. Fields not listed read 0. Reset values apply after
      - ``STATUS``
      - RO
      - 
-     - bit 0 accepting, 1 idle (disabled and flushed), 2 sweep running,
-       3 BIST running, 4 BIST done, 5 BIST failed (any macro)
+     - bit 0 accepting (enabled, and no framing fill, flush or sweep
+       running), 1 idle (disabled and flushed), 2 sweep running,
+       3 BIST running, 4 BIST done (until the next test start or a core
+       reset), 5 BIST failed (any macro)
    * - 0x03
      - ``CP_LEN``
      - RW
@@ -335,12 +348,14 @@ All registers are 16 bits. Fields not listed read 0. Reset values apply after
      - ``FLOOR_LO``, ``_HI``
      - RO
      - 0
-     - integer part of the floor, low 32 bits
+     - integer part of the floor, low 32 bits (``F >> 12``); 0 until the
+       block is first enabled after a core reset
    * - 0x30 + k
      - ``TRACKER_BIN``
      - RO
      - 0
-     - 10:0 bin of tracker ``k``
+     - 10:0 bin of tracker ``k``; while the tracker is reserved and not yet
+       active, either its new bin or its old one
 
 Test access port
 ================
@@ -380,7 +395,7 @@ Memory test
 A start reaches the core through a four-phase handshake. It is accepted when
 the core is disabled, its flush has ended and no test or sweep runs, and is
 otherwise refused (``refused`` set until the next start). A test takes about
-20,000 cycles; ``done`` then stays set with the fail bits until the next
+10,300 cycles; ``done`` then stays set with the fail bits until the next
 start or a core reset. ``trst_n`` during a test leaves the test running.
 
 .. list-table::
@@ -414,7 +429,10 @@ Requests that meet
    * - case
      - outcome
    * - register written from the ring while the core uses it
-     - new value from the next cycle; framing settings at the next frame
+     - new value from the next cycle; framing settings at the next frame;
+       settings read after the FFT at a frame that is not defined
+   * - symbol start during the fill after a framing error
+     - ignored and not counted in ``FRAME_ERRORS``
    * - two requests for one bin, or two trackers asked for one bin
      - the guard (distance 0 always counts) lets only the first grant through
    * - a retirement and a request for the same bin

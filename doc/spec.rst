@@ -44,10 +44,12 @@ Input stage and framing (``ins_input``)
 
 A sample is taken in every cycle in which ``in_valid`` is high and the block is
 *accepting*. The block is accepting when the core is out of reset, the clear
-sweep has ended, ``CTRL.enable`` is 1, and no fill or flush is running. After
-it becomes accepting, the block discards samples until one arrives with
-``in_sym_start`` high; that sample is the first one taken. ``in_sym_start``
-with ``in_valid`` low is ignored.
+sweep has ended, ``CTRL.enable`` is 1, and no fill or flush is running.
+``STATUS.accepting`` shows this state, so it reads 0 during a framing fill.
+After it becomes accepting, the block discards samples until one arrives with
+``in_sym_start`` high; that sample is the first one taken. The canceller sees
+the discarded samples as cycles with no valid sample. ``in_sym_start`` with
+``in_valid`` low is ignored.
 
 ``in_sym_start`` marks the first sample of a cyclic prefix. At each accepted
 frame start the input stage copies ``CP_LEN``, ``TAPER`` and ``FFT_SCALE``
@@ -72,7 +74,9 @@ follows:
   early start and every sample that arrives in the ``R`` cycles from it on
   (starting with the early start itself) are passed to the canceller as
   plain samples but belong to no frame; the first frame start taken
-  afterwards is the first symbol start after those ``R`` cycles.
+  afterwards is the first symbol start after those ``R`` cycles. A symbol
+  start inside the ``R`` cycles is ignored and is not counted as a framing
+  error.
 
 Every taken sample, in frame or not, goes to the canceller, so the trackers
 keep learning from all of the stream. Only frame starts start or stop
@@ -130,7 +134,10 @@ Frequency trim
   value ``P`` stored at the previous trim point (0 after the start), stores
   ``P = A``, and sets ``f = f + TRIM_STEP`` when ``cross > 0`` and
   ``f = f - TRIM_STEP`` when ``cross < 0``. The new ``f`` is first used for
-  the phase step of cycle ``t + 4``. A positive ``cross`` means the amplitude
+  the phase step of cycle ``t + 4``. The count includes the frame-start
+  sample at which the tracker starts. Each trim adds its own step when it
+  lands, four cycles after it is decided, so trims decided less than four
+  cycles apart accumulate. A positive ``cross`` means the amplitude
   turns counter-clockwise, so the carrier lies above the NCO. The trim sits
   outside the 9-cycle loop. ``TRIM_STEP`` = 0 turns it off.
 
@@ -138,15 +145,28 @@ Start and retire
   Trackers change only in the cycle of a frame start (the symbol start
   sample, ``v(t)`` = 1). For each tracker that is active before that cycle,
   ``L = |A_I| + |A_Q|`` is taken from ``a(t)``. If ``L < LOCK_THR`` the miss
-  counter counts up, otherwise it clears. When it reaches ``RETIRE_SYMS``
-  (``RETIRE_SYMS`` = 0 never retires) the tracker retires: it is inactive
-  from the sample at ``t`` on and contributes nothing to ``e(t)``.
+  counter counts up, saturating at 15, otherwise it clears. When the updated
+  count is at least ``RETIRE_SYMS`` (``RETIRE_SYMS`` = 0 never retires) the
+  tracker retires: it is inactive from the sample at ``t`` on and contributes
+  nothing to ``e(t)``.
 
   A tracker granted by the allocator starts at the next frame start: from the
   sample at ``t`` it is active with ``phi = 0``, ``f = bin * 2^21`` (modulo
   2^32), ``a = 0``, miss counter 0 and trim state cleared. Updates still in
   flight from samples before ``t`` are discarded. A tracker that retires and
   one that starts in the same cycle are always different trackers.
+
+Depth
+  Take a carrier 25 kHz off a bin centre (at bin 600.5, say) and 30 dB above
+  the data of one bin, on a stream in which 79% of the cycles hold a sample,
+  with ``MU`` = 10, ``TRIM_STEP`` = 1024, ``TRIM_INTERVAL`` = 2 and
+  ``PERS_LIMIT`` = 1. Once the trim has settled, the carrier is cancelled by
+  about 32 dB, and the bins on either side of the two that hold it (599 and
+  602) lose less than 0.3 dB of their data. The block must cancel such a
+  carrier by at least 26 dB within nine frames. The depth is the power of the
+  carrier over that of its remainder in ``e``, averaged over the tenth to the
+  fourteenth frame that hold the carrier. Its tracker starts in the fifth
+  frame, so the trim has five frames to settle.
 
 Receive window (``ins_window``)
 -------------------------------
@@ -165,6 +185,11 @@ Fill samples are 0 and take no taper.
 Each frame reaches the FFT as exactly 2048 ticks. The window also carries the
 frame's descriptor: frame number, *erased* (finished early), *flush*, and
 *real* (1 for a frame of taken samples, 0 otherwise).
+
+An erased frame is a real frame. Every bin of it leaves with
+``out_erasure`` = 1 and with the ingress flags of the trackers active at its
+start, and its clamps count in ``FFT_SAT``. It leaves the floor,
+``HIT_COUNT`` and the statistics unchanged and raises no requests.
 
 Flush
   After a disable, once any fill has ended, the window sends three flush
@@ -187,7 +212,9 @@ are 16-bit I and Q. Stage ``s`` (0 to 10) works on the stream position ``n``
 * Stage ``2k+1`` is a BF2II butterfly on elements ``L/4`` apart within each
   half block. Before the butterfly, the element in the last quarter of the
   block (positions ``3L/4`` to ``L-1``) is multiplied by ``-j``
-  (``(I, Q)`` becomes ``(Q, -I)``).
+  (``(I, Q)`` becomes ``(Q, -I)``). The rotation is kept at full width and
+  is not clamped, so an I of -32768 gives a Q of +32768, and only the
+  butterfly result is clamped.
 * After stage ``2k+1`` each element at position
   ``n = k1 L/2 + k2 L/4 + n3`` (``n3 < L/4``) is multiplied by
   ``W^e`` with ``e = n3 (k1 + 2 k2) 4^k`` (modulo 2048).
@@ -207,7 +234,8 @@ Twiddles are ``W^m = Wc[m] - j Ws[m]`` from a quarter-wave table
 
 Output position ``n`` holds bin ``bitrev11(n)``. ``FFT_SAT`` bit ``s`` is set
 when stage ``s`` (or the twiddle product after it) clamped a value in a real
-frame. The frame descriptor leaves with the frame's first output.
+frame. For an odd stage the bit covers both the butterfly and the twiddle
+product. The frame descriptor leaves with the frame's first output.
 
 Delay lines of 64 words and more are two-port SRAM: 1024 as two 512x32 in
 series, 512 as one 512x32, and 256, 128 and 64 as one 256x32 each. Shorter
@@ -219,7 +247,8 @@ Impulse test (``ins_impulse``)
 
 For every real frame that is neither erased nor flush, the impulse unit sums
 ``P = I^2 + Q^2`` (unsigned, 32 bits) over the frame's FFT outputs into the
-symbol energy ``E``. It keeps a floor ``F``, unsigned with 12 fraction bits.
+symbol energy ``E``. The sum is exact (at most 43 bits) and never
+saturates. The unit keeps a floor ``F``, unsigned with 12 fraction bits.
 At the end of the frame::
 
     thrF = (HIT_THR * F) >> 4              (HIT_THR in units of 1/16)
@@ -248,7 +277,7 @@ buffer. A frame's bins leave while the next frame is written, by then the
 impulse decision is known.
 
 Statistics and erasure test (``ins_stats``, four ``ins_stats_bank``)
--------------------------------------------------------------------
+--------------------------------------------------------------------
 
 Bins pass westward on a pipelined bus in natural order with their frame
 descriptor. Bank ``b`` holds bins with ``bin mod 4 = b``: one single-port
@@ -265,9 +294,12 @@ erased, flush nor hit, each bin is read, updated and written back::
     pers = 16 * P > PERS_THR * Fb ? min(pers + 1, 255) : 0
 
 ``warm`` is 1 once ``WARMUP`` frames have updated the statistics since the
-last clear sweep. A bin's ``out_erasure`` is ``dev`` for such a frame, and 1
-for every bin of a hit or erased frame, whose statistics are left as they
-were.
+last clear sweep. The count of updates is taken before the frame's own
+update and saturates at 255, so the first frame tested is the one that makes
+update ``WARMUP + 1`` (every frame when ``WARMUP`` is 0). The test compares
+with the ``V`` from before the frame's update. A bin's ``out_erasure`` is
+``dev`` for such a frame, and 1 for every bin of a hit or erased frame, whose
+statistics are left as they were.
 
 Allocation request
   A bin requests a tracker when its new ``pers`` is at least ``PERS_LIMIT``
@@ -295,12 +327,22 @@ Grant
   the request. The guard is applied after each grant, so one carrier never
   gets two trackers.
 
+  A request is within the guard when its distance to the tracker's bin is at
+  most ``GUARD``. The distance is circular, so bins 0 and 2047 are one bin
+  apart here, unlike in the neighbour test of a request. Distance 0 is
+  always within the guard, so a bin that already has an active or reserved
+  tracker never gets a second one.
+
 Start and flags
   A reserved tracker starts at the next frame start. The grants of frame
   ``n`` are made during frame ``n + 3`` (after its start and before the start
-  of frame ``n + 4``), so they take effect at frame ``n + 4``. When the core
-  is disabled before frame ``n + 3`` starts, the grants are made during the
-  flush and take effect at the first frame after the block is enabled again.
+  of frame ``n + 4``), so they take effect at frame ``n + 4``. Their outcome
+  is that of grants made at the start of frame ``n + 3``, just after that
+  start's retirements and starts. When the core is disabled before frame
+  ``n + 3`` starts, the grants are made during the flush and take effect at
+  the first frame after the block is enabled again. Their outcome is then
+  that of grants made at the disable, in frame order. ``GUARD`` is read when
+  the grants are made.
   A start or a retirement at frame ``T`` changes the ingress flag of the
   tracker's bin from frame ``T`` on: ``out_ingress`` of bin ``b`` in frame
   ``s`` is 1 exactly when a tracker on ``b`` is active for frame ``s``.
@@ -342,6 +384,9 @@ released synchronously in its own domain through a reset synchronizer. In
   each, in parallel) in 512 cycles. The sample port takes nothing until the
   sweep has ended and ``CTRL.enable`` is set, then waits for ``in_sym_start``.
   ``out_valid`` stays low until the first frame after reset leaves.
+  A core reset cuts the bin stream short. Frames that were complete before
+  it leave only as far as they got before the reset was asserted (a prefix
+  of their bins, possibly none), and the frame that was open never leaves.
   Minimum low time: 3 ``ring_clk`` cycles (120 ns), so that the ring node
   sees the core in reset and drops any request in flight.
 
@@ -393,7 +438,10 @@ Memory BIST (``ins_mbist``)
   collars hold ``MEN`` and ``BIST_MEN`` low for one cycle on each side of
   every ``BIST_EN`` change. After the test the core runs its clear sweep,
   which also releases every tracker and discards pending requests and flag
-  changes, as a core reset does.
+  changes, as a core reset does. It drops every reservation and pending
+  grant, clears the statistics and restarts the warm-up count. It keeps the
+  floor, the frame counter, ``FFT_SAT`` and the three counters
+  (``FRAME_ERRORS``, ``HIT_COUNT``, ``REFUSED_COUNT``).
 
 Scan
   Full scan with 16 chains, stitched by location after the first global

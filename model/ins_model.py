@@ -335,6 +335,7 @@ class Canceller:
         for tracker in self.trackers:
             tracker.active = False
             tracker.reserved = False
+            tracker.bin = 0
             tracker.clear_loop()
 
     def any_active(self):
