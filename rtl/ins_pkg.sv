@@ -1,7 +1,7 @@
 package ins_pkg;
 
   // sizing
-  parameter int TRACKERS = 6;
+  parameter int TRACKERS = 2;
   parameter int TRACKER_IDW = 3;
 
   // frame and FFT
