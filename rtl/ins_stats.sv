@@ -1,11 +1,11 @@
 // Bin statistics and erasure test
 //
-// Bins of real frames pass along a pipelined bus past four banks, and bank b
-// updates the bins with bin mod 4 = b. Bank results come back on a return
-// bus timed so that every bin meets its own result at the same stage, which
-// gives the o_ bus a fixed latency. The allocation request of a bin needs the
-// power of the next bin, so requests are decided one bin late and the one
-// for bin 2047 one cycle after that.
+// Bins of real frames pass along a pipelined bus. Bank b holds the bins with
+// bin mod 4 = b, and every bin that updates the statistics has its word read
+// from its bank at the first bus stage and sent through one shared update
+// pipeline, whose result meets the bin eight stages later. The allocation
+// request of a bin needs the power of the next bin, so requests are decided
+// one bin late and the one for bin 2047 one cycle after that.
 module ins_stats
   import ins_pkg::*;
 (
@@ -39,10 +39,9 @@ module ins_stats
   output logic [7:0]        bist_fail
 );
 
-  // bus stage 0 is the first after the power, stage 9 meets the bank results
+  // bus stage 0 reads the banks, the last stage meets the update result
   localparam int BANKS = 4;
-  localparam int BANK_LATENCY = 6;
-  localparam int STAGES = BANKS + BANK_LATENCY;
+  localparam int STAGES = 9;
 
   typedef struct packed {
     logic               valid;
@@ -74,6 +73,20 @@ module ins_stats
   end
 
   assign sweep_busy = sweep;
+
+  // settings
+  logic [7:0]  warmup;
+  logic [11:0] pers_thr;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      warmup <= '0;
+      pers_thr <= '0;
+    end else begin
+      warmup <= cfg_warmup;
+      pers_thr <= cfg_pers_thr;
+    end
+  end
 
   // front: squares and the persistence threshold
   logic                     take;
@@ -117,7 +130,7 @@ module ins_stats
         front_frame <= b_desc[DESC_FRAME_LSB +: FRAME_W];
         front_square_i <= unsigned'(square_i);
         front_square_q <= unsigned'(square_q);
-        front_pers_thr <= cfg_pers_thr * b_desc[DESC_FB_LSB +: 32];
+        front_pers_thr <= pers_thr * b_desc[DESC_FB_LSB +: 32];
       end
     end
   end
@@ -156,7 +169,7 @@ module ins_stats
         stage[0].frame <= front_frame;
         stage[0].power <= front_power;
         stage[0].pers_hit <= 44'({front_power, 4'b0}) > front_pers_thr;
-        stage[0].warm <= warm_count >= cfg_warmup;
+        stage[0].warm <= warm_count >= warmup;
       end
       for (int k = 1; k < STAGES; k++) begin
         stage[k].valid <= stage[k-1].valid;
@@ -167,145 +180,136 @@ module ins_stats
     end
   end
 
-  // banks
-  logic [BANKS-1:0] bank_in;
-  logic [BANKS-1:0] bank_valid;
-  logic [BANKS-1:0] bank_dev;
-  logic [BANKS-1:0] bank_pers_ok;
-  logic [BANKS-1:0] bank_fail_mv;
-  logic [BANKS-1:0] bank_fail_pp;
+  // banks and the shared update
+  logic [BANKS-1:0]       bank_in;
+  logic [BANKS-1:0][63:0] bank_read_mv;
+  logic [BANKS-1:0][31:0] bank_read_pp;
+  logic [BANKS-1:0]       bank_load;
+  logic [8:0]             wb_word;
+  logic [63:0]            wb_mv;
+  logic [31:0]            wb_pp;
+  logic [BANKS-1:0]       bank_fail_mv;
+  logic [BANKS-1:0]       bank_fail_pp;
+  logic                   update_valid;
+  logic                   update_dev;
+  logic                   update_pers_ok;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_in[b] = stage[b].valid & stage[b].update & (stage[b].bin[1:0] == 2'(b));
+      bank_in[b] = stage[0].valid & stage[0].update & (stage[0].bin[1:0] == 2'(b));
     end
   end
 
-  ins_stats_bank u_bank0 (
+  ins_stats_update #(.BANKS(BANKS)) u_update (
     .clk            (clk),
     .rst_n          (rst_n),
     .test_en        (test_en),
-    .in_valid       (bank_in[0]),
+    .sweep          (sweep),
+    .cfg_mean_shift (cfg_mean_shift),
+    .cfg_var_shift  (cfg_var_shift),
+    .cfg_erase_k2   (cfg_erase_k2),
+    .cfg_pers_limit (cfg_pers_limit),
+    .in_select      (bank_in),
     .in_word        (stage[0].bin[10:2]),
     .in_power       (stage[0].power),
     .in_pers_hit    (stage[0].pers_hit),
     .in_warm        (stage[0].warm),
-    .cfg_mean_shift (cfg_mean_shift),
-    .cfg_var_shift  (cfg_var_shift),
-    .cfg_erase_k2   (cfg_erase_k2),
-    .cfg_pers_limit (cfg_pers_limit),
-    .sweep          (sweep),
-    .sweep_word     (sweep_word),
-    .out_valid      (bank_valid[0]),
-    .out_dev        (bank_dev[0]),
-    .out_pers_ok    (bank_pers_ok[0]),
-    .bist_cmd       (bist_cmd),
-    .bist_fail_mv   (bank_fail_mv[0]),
-    .bist_fail_pp   (bank_fail_pp[0])
+    .read_mv        (bank_read_mv),
+    .read_pp        (bank_read_pp),
+    .out_valid      (update_valid),
+    .out_dev        (update_dev),
+    .out_pers_ok    (update_pers_ok),
+    .wb_load        (bank_load),
+    .wb_word        (wb_word),
+    .wb_mv          (wb_mv),
+    .wb_pp          (wb_pp)
+  );
+
+  ins_stats_bank u_bank0 (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_en      (test_en),
+    .in_valid     (bank_in[0]),
+    .in_word      (stage[0].bin[10:2]),
+    .sweep        (sweep),
+    .sweep_word   (sweep_word),
+    .read_mv      (bank_read_mv[0]),
+    .read_pp      (bank_read_pp[0]),
+    .wb_load      (bank_load[0]),
+    .wb_word      (wb_word),
+    .wb_mv        (wb_mv),
+    .wb_pp        (wb_pp),
+    .bist_cmd     (bist_cmd),
+    .bist_fail_mv (bank_fail_mv[0]),
+    .bist_fail_pp (bank_fail_pp[0])
   );
 
   ins_stats_bank u_bank1 (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .test_en        (test_en),
-    .in_valid       (bank_in[1]),
-    .in_word        (stage[1].bin[10:2]),
-    .in_power       (stage[1].power),
-    .in_pers_hit    (stage[1].pers_hit),
-    .in_warm        (stage[1].warm),
-    .cfg_mean_shift (cfg_mean_shift),
-    .cfg_var_shift  (cfg_var_shift),
-    .cfg_erase_k2   (cfg_erase_k2),
-    .cfg_pers_limit (cfg_pers_limit),
-    .sweep          (sweep),
-    .sweep_word     (sweep_word),
-    .out_valid      (bank_valid[1]),
-    .out_dev        (bank_dev[1]),
-    .out_pers_ok    (bank_pers_ok[1]),
-    .bist_cmd       (bist_cmd),
-    .bist_fail_mv   (bank_fail_mv[1]),
-    .bist_fail_pp   (bank_fail_pp[1])
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_en      (test_en),
+    .in_valid     (bank_in[1]),
+    .in_word      (stage[0].bin[10:2]),
+    .sweep        (sweep),
+    .sweep_word   (sweep_word),
+    .read_mv      (bank_read_mv[1]),
+    .read_pp      (bank_read_pp[1]),
+    .wb_load      (bank_load[1]),
+    .wb_word      (wb_word),
+    .wb_mv        (wb_mv),
+    .wb_pp        (wb_pp),
+    .bist_cmd     (bist_cmd),
+    .bist_fail_mv (bank_fail_mv[1]),
+    .bist_fail_pp (bank_fail_pp[1])
   );
 
   ins_stats_bank u_bank2 (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .test_en        (test_en),
-    .in_valid       (bank_in[2]),
-    .in_word        (stage[2].bin[10:2]),
-    .in_power       (stage[2].power),
-    .in_pers_hit    (stage[2].pers_hit),
-    .in_warm        (stage[2].warm),
-    .cfg_mean_shift (cfg_mean_shift),
-    .cfg_var_shift  (cfg_var_shift),
-    .cfg_erase_k2   (cfg_erase_k2),
-    .cfg_pers_limit (cfg_pers_limit),
-    .sweep          (sweep),
-    .sweep_word     (sweep_word),
-    .out_valid      (bank_valid[2]),
-    .out_dev        (bank_dev[2]),
-    .out_pers_ok    (bank_pers_ok[2]),
-    .bist_cmd       (bist_cmd),
-    .bist_fail_mv   (bank_fail_mv[2]),
-    .bist_fail_pp   (bank_fail_pp[2])
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_en      (test_en),
+    .in_valid     (bank_in[2]),
+    .in_word      (stage[0].bin[10:2]),
+    .sweep        (sweep),
+    .sweep_word   (sweep_word),
+    .read_mv      (bank_read_mv[2]),
+    .read_pp      (bank_read_pp[2]),
+    .wb_load      (bank_load[2]),
+    .wb_word      (wb_word),
+    .wb_mv        (wb_mv),
+    .wb_pp        (wb_pp),
+    .bist_cmd     (bist_cmd),
+    .bist_fail_mv (bank_fail_mv[2]),
+    .bist_fail_pp (bank_fail_pp[2])
   );
 
   ins_stats_bank u_bank3 (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .test_en        (test_en),
-    .in_valid       (bank_in[3]),
-    .in_word        (stage[3].bin[10:2]),
-    .in_power       (stage[3].power),
-    .in_pers_hit    (stage[3].pers_hit),
-    .in_warm        (stage[3].warm),
-    .cfg_mean_shift (cfg_mean_shift),
-    .cfg_var_shift  (cfg_var_shift),
-    .cfg_erase_k2   (cfg_erase_k2),
-    .cfg_pers_limit (cfg_pers_limit),
-    .sweep          (sweep),
-    .sweep_word     (sweep_word),
-    .out_valid      (bank_valid[3]),
-    .out_dev        (bank_dev[3]),
-    .out_pers_ok    (bank_pers_ok[3]),
-    .bist_cmd       (bist_cmd),
-    .bist_fail_mv   (bank_fail_mv[3]),
-    .bist_fail_pp   (bank_fail_pp[3])
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_en      (test_en),
+    .in_valid     (bank_in[3]),
+    .in_word      (stage[0].bin[10:2]),
+    .sweep        (sweep),
+    .sweep_word   (sweep_word),
+    .read_mv      (bank_read_mv[3]),
+    .read_pp      (bank_read_pp[3]),
+    .wb_load      (bank_load[3]),
+    .wb_word      (wb_word),
+    .wb_mv        (wb_mv),
+    .wb_pp        (wb_pp),
+    .bist_cmd     (bist_cmd),
+    .bist_fail_mv (bank_fail_mv[3]),
+    .bist_fail_pp (bank_fail_pp[3])
   );
 
   assign bist_fail = {bank_fail_pp, bank_fail_mv};
-
-  // Return bus. Bank b's result is six cycles behind stage b, so it passes
-  // 3 - b registers to meet its bin at the last stage.
-  logic [1:0] result [BANKS];
-  logic [1:0] returned [BANKS];
-
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      result[b] = bank_valid[b] ? {bank_dev[b], bank_pers_ok[b]} : 2'b00;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int b = 0; b < BANKS; b++) begin
-        returned[b] <= '0;
-      end
-    end else begin
-      returned[0] <= '0;
-      for (int b = 1; b < BANKS; b++) begin
-        returned[b] <= returned[b-1] | result[b-1];
-      end
-    end
-  end
 
   localparam int LAST = STAGES - 1;
 
   logic last_dev;
   logic last_pers_ok;
 
-  assign {last_dev, last_pers_ok} = returned[BANKS-1] | result[BANKS-1];
-
+  assign last_dev = update_valid & update_dev;
+  assign last_pers_ok = update_valid & update_pers_ok;
   // bins out
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
