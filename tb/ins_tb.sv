@@ -1,0 +1,1578 @@
+// Coelacanth-INS top-level testbench
+module ins_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import ins_pkg::*;
+
+  // stimulus and expectation records
+  localparam logic [3:0] STIM_SAMPLE = 4'd0;
+  localparam logic [3:0] STIM_WRITE = 4'd1;
+  localparam logic [3:0] STIM_IDLE = 4'd2;
+  localparam logic [3:0] STIM_WAIT_IDLE = 4'd3;
+  localparam logic [3:0] STIM_CORE_RESET = 4'd4;
+  localparam logic [3:0] STIM_CHECK_READ = 4'd5;
+  localparam logic [3:0] STIM_BIST = 4'd6;
+  localparam logic [3:0] STIM_MARK = 4'd7;
+  localparam logic [3:0] STIM_WAIT_SWEEP = 4'd8;
+  localparam logic [3:0] EXPECT_BIN = 4'd0;
+  localparam logic [3:0] EXPECT_BREAK = 4'd1;
+  localparam logic [3:0] EXPECT_RATE = 4'd2;
+  localparam logic [3:0] RECORD_END = 4'd15;
+  localparam int RECORDS = 1 << 19;
+
+  // clocks and minimum reset lengths
+  localparam real RING_PERIOD = 40.0;
+  localparam real TCK_PERIOD = 50.0;
+  localparam real CORE_RESET_MIN = 3 * RING_PERIOD;
+  localparam real RING_RESET_MIN = 2 * RING_PERIOD;
+  localparam real TAP_RESET_MIN = 2 * TCK_PERIOD;
+
+  // reset selections
+  localparam int HIT_CORE = 1;
+  localparam int HIT_RING = 2;
+  localparam int HIT_TAP = 4;
+  localparam int HIT_ALL = 7;
+
+  // ring packets
+  localparam logic [1:0] KIND_OTHER = 2'b00;
+  localparam logic [1:0] KIND_READ = 2'b01;
+  localparam logic [1:0] KIND_WRITE = 2'b10;
+  localparam logic [1:0] KIND_RESPONSE = 2'b11;
+  localparam longint RESPONSE_TIMEOUT = 64;
+
+  // STATUS and MBIST_STATUS bits
+  localparam int STATUS_ACCEPTING = 0;
+  localparam int STATUS_IDLE = 1;
+  localparam int STATUS_SWEEP = 2;
+  localparam int STATUS_BIST_RUNNING = 3;
+  localparam int STATUS_BIST_DONE = 4;
+  localparam int STATUS_BIST_FAILED = 5;
+  localparam int MBIST_REFUSED = 21;
+  localparam int MBIST_RUNNING = 20;
+  localparam int MBIST_DONE = 19;
+
+  // TAP instructions and states
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_MBIST_START = 4'b1000;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+  localparam logic [3:0] IR_CAPTURE = 4'b0001;
+  localparam int TAP_RESET = 0;
+  localparam int TAP_IDLE = 1;
+  localparam int TAP_SELECT_DR = 2;
+  localparam int TAP_CAPTURE_DR = 3;
+  localparam int TAP_SHIFT_DR = 4;
+  localparam int TAP_EXIT1_DR = 5;
+  localparam int TAP_PAUSE_DR = 6;
+  localparam int TAP_EXIT2_DR = 7;
+  localparam int TAP_UPDATE_DR = 8;
+  localparam int TAP_SELECT_IR = 9;
+  localparam int TAP_CAPTURE_IR = 10;
+  localparam int TAP_SHIFT_IR = 11;
+  localparam int TAP_EXIT1_IR = 12;
+  localparam int TAP_PAUSE_IR = 13;
+  localparam int TAP_EXIT2_IR = 14;
+  localparam int TAP_UPDATE_IR = 15;
+
+  // ports
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b1;
+  logic [15:0] in_i = '0;
+  logic [15:0] in_q = '0;
+  logic        in_valid = 1'b0;
+  logic        in_sym_start = 1'b0;
+  logic [15:0] out_i;
+  logic [15:0] out_q;
+  logic [10:0] out_bin;
+  logic        out_erasure;
+  logic        out_ingress;
+  logic        out_valid;
+  logic        ring_clk = 1'b0;
+  logic        ring_rst_n = 1'b1;
+  logic        ring_in_valid = 1'b0;
+  logic [15:0] ring_in_data = '0;
+  logic        ring_out_valid;
+  logic [15:0] ring_out_data;
+  logic        tck = 1'b0;
+  logic        tms = 1'b1;
+  logic        tdi = 1'b0;
+  logic        tdo;
+  logic        trst_n = 1'b1;
+  logic        scan_en = 1'b0;
+  logic        scan_mode = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  ins dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .in_i           (in_i),
+    .in_q           (in_q),
+    .in_valid       (in_valid),
+    .in_sym_start   (in_sym_start),
+    .out_i          (out_i),
+    .out_q          (out_q),
+    .out_bin        (out_bin),
+    .out_erasure    (out_erasure),
+    .out_ingress    (out_ingress),
+    .out_valid      (out_valid),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .tck            (tck),
+    .tms            (tms),
+    .tdi            (tdi),
+    .tdo            (tdo),
+    .trst_n         (trst_n),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // run settings
+  string test_name = "workload";
+  string cases_dir = "tests/cases";
+  real clk_period = 7.692;
+  real watchdog_ns = 20.0e6;
+
+  // clocks, each with its own phase
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    #1.3;
+    forever begin
+      clk = 1'b1;
+      #(clk_period / 2.0);
+      clk = 1'b0;
+      #(clk_period / 2.0);
+    end
+  end
+
+  initial begin
+    #13.7;
+    forever begin
+      ring_clk = 1'b1;
+      #(RING_PERIOD / 2.0);
+      ring_clk = 1'b0;
+      #(RING_PERIOD / 2.0);
+    end
+  end
+
+  initial begin
+    #29.1;
+    forever begin
+      tck = 1'b1;
+      #(TCK_PERIOD / 2.0);
+      tck = 1'b0;
+      #(TCK_PERIOD / 2.0);
+    end
+  end
+
+  longint clk_count = 0;
+  longint ring_count = 0;
+
+  always @(posedge clk) clk_count <= clk_count + 1;
+
+  always @(posedge ring_clk) ring_count <= ring_count + 1;
+
+  // results
+  int errors = 0;
+  longint cycles_end = -1;
+  bit rate_seen = 1'b0;
+  real rate_worst = 1.0e9;
+
+  function automatic void finish_run();
+    if (rate_seen) begin
+      $display("FIGURE bin_rate_pct %0.2f", rate_worst);
+    end
+    $display("FIGURE cycles %0d", cycles_end >= 0 ? cycles_end : clk_count);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL with %0d errors", errors);
+    end
+    $finish;
+  endfunction
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
+    if (errors >= 25) begin
+      finish_run();
+    end
+  endfunction
+
+  function automatic void phase(input string name);
+    $display("PHASE %s", name);
+  endfunction
+
+  initial begin
+    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
+    #(watchdog_ns);
+    fail("watchdog expired");
+    finish_run();
+  end
+
+  // resets
+  bit core_watch = 1'b0;
+  bit ring_watch = 1'b0;
+  bit tap_watch = 1'b0;
+  longint ring_release_count = -100;
+
+  task automatic pulse_resets(input int hits, input real core_ns, input real ring_ns, input real tap_ns);
+    if ((hits & HIT_CORE) != 0) begin
+      rst_n = 1'b0;
+      core_reset_seen();
+    end
+    if ((hits & HIT_RING) != 0) begin
+      ring_rst_n = 1'b0;
+      ring_reset_seen();
+    end
+    if ((hits & HIT_TAP) != 0) begin
+      trst_n = 1'b0;
+    end
+    fork
+      begin
+        if ((hits & HIT_CORE) != 0) begin
+          #(core_ns);
+          rst_n = 1'b1;
+        end
+      end
+      begin
+        if ((hits & HIT_RING) != 0) begin
+          #(ring_ns);
+          ring_rst_n = 1'b1;
+          ring_release_count = ring_count;
+        end
+      end
+      begin
+        if ((hits & HIT_TAP) != 0) begin
+          #(tap_ns);
+          trst_n = 1'b1;
+        end
+      end
+    join
+  endtask
+
+  task automatic pulse_resets_minimum(input int hits);
+    pulse_resets(hits, CORE_RESET_MIN, RING_RESET_MIN, TAP_RESET_MIN);
+  endtask
+
+  // sample port
+  task automatic hold_input();
+    @(negedge clk);
+    in_valid = 1'b0;
+    in_sym_start = 1'($urandom);
+    in_i = 16'($urandom);
+    in_q = 16'($urandom);
+  endtask
+
+  // ring master
+
+  // own requests waiting for their response, oldest first
+  int pending_tag [$];
+  logic [7:0] pending_address [$];
+  bit pending_optional [$];
+  int answer_tag [$];
+  logic [31:0] answer_packet [$];
+  int next_tag = 0;
+
+  // packets that the node passes on, oldest first
+  logic [31:0] forward_packet [$];
+  longint forward_sent [$];
+  bit forward_exact [$];
+
+  bit ring_busy = 1'b0;
+  longint ring_last_word = -10;
+  longint last_response_count = -100;
+  event ring_header_event;
+
+  function automatic logic [15:0] forwarded_header(input logic [15:0] header);
+    if (header[15:14] == KIND_READ || header[15:14] == KIND_WRITE) begin
+      return {header[15:14], header[13:8] - 6'd1, header[7:0]};
+    end
+    return header;
+  endfunction
+
+  function automatic void ring_reset_seen();
+    foreach (pending_optional[i]) begin
+      pending_optional[i] = 1'b1;
+    end
+    forward_packet.delete();
+    forward_sent.delete();
+    forward_exact.delete();
+  endfunction
+
+  // Sends one packet with at least two idle cycles after the previous one.
+  task automatic ring_send(input logic [15:0] header, input logic [15:0] data, output int tag);
+    bit own;
+    own = (header[15:14] == KIND_READ || header[15:14] == KIND_WRITE) && header[13:8] == 6'd0;
+    tag = -1;
+    while (ring_busy) begin
+      @(negedge ring_clk);
+    end
+    ring_busy = 1'b1;
+    @(negedge ring_clk);
+    while (ring_count - ring_last_word < 3) begin
+      @(negedge ring_clk);
+    end
+    ring_in_valid = 1'b1;
+    ring_in_data = header;
+    if (own) begin
+      tag = next_tag;
+      next_tag++;
+      pending_tag.push_back(tag);
+      pending_address.push_back(header[7:0]);
+      pending_optional.push_back(!ring_rst_n || ring_count - ring_release_count < 4);
+    end else begin
+      forward_packet.push_back({forwarded_header(header), data});
+      forward_sent.push_back(ring_count);
+      forward_exact.push_back(pending_tag.size() == 0 && ring_count - last_response_count > 6);
+    end
+    -> ring_header_event;
+    @(negedge ring_clk);
+    ring_in_data = data;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = 16'($urandom);
+    ring_last_word = ring_count - 1;
+    ring_busy = 1'b0;
+  endtask
+
+  task automatic ring_request(input bit write, input logic [7:0] address, input logic [15:0] data,
+                              output int tag);
+    ring_send({write ? KIND_WRITE : KIND_READ, 6'd0, address}, write ? data : 16'($urandom), tag);
+  endtask
+
+  // Waits for the response to one request. Only a request that met a ring
+  // reset may stay unanswered.
+  task automatic ring_wait(input int tag, input bit write, input logic [15:0] data,
+                           output bit answered, output bit accepted, output logic [15:0] read_data);
+    longint start;
+    int position;
+    logic [31:0] packet;
+    answered = 1'b0;
+    accepted = 1'b0;
+    read_data = '0;
+    start = ring_count;
+    position = -1;
+    while (position < 0 && ring_count - start < RESPONSE_TIMEOUT) begin
+      foreach (answer_tag[i]) begin
+        if (answer_tag[i] == tag) begin
+          position = i;
+        end
+      end
+      if (position < 0) begin
+        @(negedge ring_clk);
+      end
+    end
+    if (position >= 0) begin
+      packet = answer_packet[position];
+      answer_tag.delete(position);
+      answer_packet.delete(position);
+      answered = 1'b1;
+      accepted = packet[24];
+      read_data = packet[15:0];
+      if (!accepted && read_data != 16'h0000) begin
+        fail($sformatf("response to %02h not accepted but carries data %04h", packet[23:16], read_data));
+      end
+      if (accepted && write && read_data != data) begin
+        fail($sformatf("write response for %02h carries %04h, written %04h", packet[23:16], read_data, data));
+      end
+    end else begin
+      foreach (pending_tag[i]) begin
+        if (pending_tag[i] == tag) begin
+          position = i;
+        end
+      end
+      if (position >= 0) begin
+        if (!pending_optional[position]) begin
+          fail($sformatf("no response to the %s of %02h", write ? "write" : "read", pending_address[position]));
+        end
+        pending_tag.delete(position);
+        pending_address.delete(position);
+        pending_optional.delete(position);
+      end
+    end
+  endtask
+
+  task automatic ring_access(input bit write, input logic [7:0] address, input logic [15:0] data,
+                             output bit answered, output bit accepted, output logic [15:0] read_data);
+    int tag;
+    ring_request(write, address, data, tag);
+    ring_wait(tag, write, data, answered, accepted, read_data);
+  endtask
+
+  task automatic reg_write(input logic [7:0] address, input logic [15:0] data);
+    bit answered;
+    bit accepted;
+    logic [15:0] echo;
+    ring_access(1'b1, address, data, answered, accepted, echo);
+    if (answered && !accepted) begin
+      fail($sformatf("write of %04h to %02h not accepted", data, address));
+    end
+  endtask
+
+  task automatic reg_read(input logic [7:0] address, output logic [15:0] data);
+    bit answered;
+    bit accepted;
+    ring_access(1'b0, address, 16'h0000, answered, accepted, data);
+    if (answered && !accepted) begin
+      fail($sformatf("read of %02h not accepted", address));
+    end
+  endtask
+
+  task automatic reg_check(input logic [7:0] address, input logic [15:0] expected);
+    logic [15:0] value;
+    reg_read(address, value);
+    if (value !== expected) begin
+      fail($sformatf("register %02h reads %04h, expected %04h", address, value, expected));
+    end
+  endtask
+
+  // Repeats an access until the node accepts it, as after a reset.
+  task automatic reg_access_retry(input bit write, input logic [7:0] address, input logic [15:0] data,
+                                  output logic [15:0] read_data);
+    bit answered;
+    bit accepted;
+    int tries;
+    accepted = 1'b0;
+    tries = 0;
+    while (!accepted && tries < 16) begin
+      ring_access(write, address, data, answered, accepted, read_data);
+      tries++;
+    end
+    if (!accepted) begin
+      fail($sformatf("%s of %02h never accepted after a reset", write ? "write" : "read", address));
+    end
+  endtask
+
+  task automatic ring_drain();
+    int waited;
+    waited = 0;
+    while (forward_packet.size() > 0 && waited < 24) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    if (forward_packet.size() > 0) begin
+      fail($sformatf("%0d forwarded packets never left the node", forward_packet.size()));
+      forward_packet.delete();
+      forward_sent.delete();
+      forward_exact.delete();
+    end
+  endtask
+
+  task automatic wait_status(input int bit_index, input bit level, input longint limit, input string what);
+    logic [15:0] status;
+    longint start;
+    start = clk_count;
+    reg_read(REG_STATUS, status);
+    while (status[bit_index] !== level && clk_count - start < limit) begin
+      reg_read(REG_STATUS, status);
+    end
+    if (status[bit_index] !== level) begin
+      fail($sformatf("%s: STATUS still %04h after %0d cycles", what, status, clk_count - start));
+    end
+  endtask
+
+  task automatic wait_idle();
+    wait_status(STATUS_IDLE, 1'b1, 100000, "waiting for idle");
+  endtask
+
+  task automatic wait_sweep_done();
+    wait_status(STATUS_SWEEP, 1'b0, 10000, "waiting for the clear sweep");
+  endtask
+
+  task automatic wait_accepting();
+    wait_status(STATUS_ACCEPTING, 1'b1, 10000, "waiting for the sample port");
+  endtask
+
+  // ring monitor
+  logic [15:0] out_header = '0;
+  bit out_have_header = 1'b0;
+  longint out_header_count = 0;
+
+  function automatic void ring_packet_out(input logic [15:0] header, input logic [15:0] data,
+                                          input longint header_count);
+    int position;
+    if (forward_packet.size() > 0 && forward_packet[0] == {header, data}) begin
+      if (forward_exact[0] && header_count - forward_sent[0] != 2) begin
+        fail($sformatf("packet %04h %04h forwarded after %0d cycles, expected 2",
+                       header, data, header_count - forward_sent[0]));
+      end
+      void'(forward_packet.pop_front());
+      void'(forward_sent.pop_front());
+      void'(forward_exact.pop_front());
+      return;
+    end
+    if (header[15:14] != KIND_RESPONSE) begin
+      fail($sformatf("unexpected packet %04h %04h on ring_out", header, data));
+      return;
+    end
+    position = -1;
+    foreach (pending_tag[i]) begin
+      if (position < 0 && pending_address[i] == header[7:0]) begin
+        position = i;
+      end
+    end
+    if (position < 0) begin
+      fail($sformatf("response %04h %04h answers no request", header, data));
+      return;
+    end
+    if (header[13:9] != 5'd0) begin
+      fail($sformatf("response %04h has status bits 13:9 set", header));
+    end
+    answer_tag.push_back(pending_tag[position]);
+    answer_packet.push_back({header, data});
+    pending_tag.delete(position);
+    pending_address.delete(position);
+    pending_optional.delete(position);
+    last_response_count = header_count;
+  endfunction
+
+  always @(negedge ring_clk) begin
+    if (ring_watch) begin
+      if ($isunknown(ring_out_valid)) begin
+        fail("ring_out_valid unknown");
+      end
+      if (!ring_rst_n) begin
+        out_have_header = 1'b0;
+      end else if (ring_out_valid === 1'b1) begin
+        if (!out_have_header) begin
+          out_header = ring_out_data;
+          out_have_header = 1'b1;
+          out_header_count = ring_count;
+        end else begin
+          ring_packet_out(out_header, ring_out_data, out_header_count);
+          out_have_header = 1'b0;
+        end
+      end else if (out_have_header) begin
+        fail($sformatf("packet with header %04h cut short on ring_out", out_header));
+        out_have_header = 1'b0;
+      end
+    end
+  end
+
+  // register map
+  function automatic logic [15:0] rw_mask(input logic [7:0] address);
+    case (address)
+      REG_CTRL: return 16'h0001;
+      REG_CP_LEN: return 16'h03FF;
+      REG_TAPER: return 16'h0003;
+      REG_FFT_SCALE: return 16'h07FF;
+      REG_MU: return 16'h000F;
+      REG_TRIM_STEP: return 16'hFFFF;
+      REG_TRIM_INTERVAL: return 16'h000F;
+      REG_LOCK_THR: return 16'hFFFF;
+      REG_RETIRE_SYMS: return 16'h000F;
+      REG_GUARD: return 16'h00FF;
+      REG_PERS_THR: return 16'h0FFF;
+      REG_PERS_LIMIT: return 16'h00FF;
+      REG_HIT_THR: return 16'h00FF;
+      REG_FLOOR_SHIFT: return 16'h0007;
+      REG_FLOOR_INIT_LO: return 16'hFFFF;
+      REG_FLOOR_INIT_HI: return 16'hFFFF;
+      REG_FLOOR_MIN_LO: return 16'hFFFF;
+      REG_FLOOR_MIN_HI: return 16'hFFFF;
+      REG_STAT_SHIFT: return 16'h00FF;
+      REG_ERASE_K2: return 16'h00FF;
+      REG_WARMUP: return 16'h00FF;
+      default: return 16'h0000;
+    endcase
+  endfunction
+
+  function automatic bit is_rw(input logic [7:0] address);
+    return rw_mask(address) != 16'h0000;
+  endfunction
+
+  // Value after a core reset and the clear sweep, with the block disabled.
+  function automatic logic [15:0] reset_value(input logic [7:0] address);
+    case (address)
+      REG_ID: return BLOCK_ID;
+      REG_STATUS: return 16'h0002;
+      REG_FFT_SCALE: return 16'h07FF;
+      REG_MU: return 16'd9;
+      REG_TRIM_INTERVAL: return 16'd8;
+      REG_LOCK_THR: return 16'd64;
+      REG_RETIRE_SYMS: return 16'd4;
+      REG_GUARD: return 16'd4;
+      REG_PERS_THR: return 16'd160;
+      REG_PERS_LIMIT: return 16'd3;
+      REG_HIT_THR: return 16'd48;
+      REG_FLOOR_SHIFT: return 16'd4;
+      REG_FLOOR_INIT_HI: return 16'h0010;
+      REG_FLOOR_MIN_LO: return 16'h0100;
+      REG_STAT_SHIFT: return 16'h0044;
+      REG_ERASE_K2: return 16'd36;
+      REG_WARMUP: return 16'd8;
+      default: return 16'h0000;
+    endcase
+  endfunction
+
+  // TAP driver
+  int tap_state = TAP_RESET;
+  event tap_update_event;
+
+  function automatic int tap_next(input int state, input logic mode);
+    case (state)
+      TAP_RESET: return mode ? TAP_RESET : TAP_IDLE;
+      TAP_IDLE: return mode ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_DR: return mode ? TAP_SELECT_IR : TAP_CAPTURE_DR;
+      TAP_CAPTURE_DR: return mode ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_SHIFT_DR: return mode ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_EXIT1_DR: return mode ? TAP_UPDATE_DR : TAP_PAUSE_DR;
+      TAP_PAUSE_DR: return mode ? TAP_EXIT2_DR : TAP_PAUSE_DR;
+      TAP_EXIT2_DR: return mode ? TAP_UPDATE_DR : TAP_SHIFT_DR;
+      TAP_UPDATE_DR: return mode ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_IR: return mode ? TAP_RESET : TAP_CAPTURE_IR;
+      TAP_CAPTURE_IR: return mode ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_SHIFT_IR: return mode ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_EXIT1_IR: return mode ? TAP_UPDATE_IR : TAP_PAUSE_IR;
+      TAP_PAUSE_IR: return mode ? TAP_EXIT2_IR : TAP_PAUSE_IR;
+      TAP_EXIT2_IR: return mode ? TAP_UPDATE_IR : TAP_SHIFT_IR;
+      default: return mode ? TAP_SELECT_DR : TAP_IDLE;
+    endcase
+  endfunction
+
+  always @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      tap_state <= TAP_RESET;
+    end else begin
+      tap_state <= tap_next(tap_state, tms);
+    end
+  end
+
+  // tdo is launched on the rising edge, so the bit of the current state is
+  // read at the falling edge, before the next rising edge shifts it away.
+  task automatic tap_step(input logic mode, input logic data_in, output logic data_out);
+    @(negedge tck);
+    data_out = tdo;
+    tms = mode;
+    tdi = data_in;
+  endtask
+
+  // Leaves the TAP in Run-Test/Idle. The extra highs cover the reset
+  // synchronizer after trst_n.
+  task automatic tap_init();
+    logic unused;
+    repeat (6) begin
+      tap_step(1'b1, 1'b0, unused);
+    end
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_scan(input bit instruction, input int length, input logic [63:0] data_in,
+                          output logic [63:0] data_out);
+    logic bit_out;
+    data_out = '0;
+    tap_step(1'b1, 1'b0, bit_out);
+    if (instruction) begin
+      tap_step(1'b1, 1'b0, bit_out);
+    end
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1, data_in[i], bit_out);
+      data_out[i] = bit_out;
+    end
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    if (!instruction) begin
+      -> tap_update_event;
+    end
+  endtask
+
+  // Same scan with a stop in the pause state after the first part bits.
+  task automatic tap_scan_paused(input bit instruction, input int length, input int part,
+                                 input logic [63:0] data_in, output logic [63:0] data_out);
+    logic bit_out;
+    data_out = '0;
+    tap_step(1'b1, 1'b0, bit_out);
+    if (instruction) begin
+      tap_step(1'b1, 1'b0, bit_out);
+    end
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    for (int i = 0; i < length; i++) begin
+      if (i == part) begin
+        tap_step(1'b0, 1'b0, bit_out);
+        tap_step(1'b0, 1'b0, bit_out);
+        tap_step(1'b1, 1'b0, bit_out);
+        tap_step(1'b0, 1'b0, bit_out);
+      end
+      tap_step(i == length - 1 || i == part - 1, data_in[i], bit_out);
+      data_out[i] = bit_out;
+    end
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+  endtask
+
+  task automatic tap_ir(input logic [3:0] code);
+    logic [63:0] captured;
+    tap_scan(1'b1, 4, {60'd0, code}, captured);
+    if (captured[3:0] !== IR_CAPTURE) begin
+      fail($sformatf("IR captured %04b, expected %04b", captured[3:0], IR_CAPTURE));
+    end
+  endtask
+
+  task automatic tap_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
+    tap_scan(1'b0, length, data_in, data_out);
+  endtask
+
+  task automatic tap_check_idcode(input string when);
+    logic [63:0] data_out;
+    tap_dr(32, 64'(~IDCODE), data_out);
+    if (data_out[31:0] !== IDCODE) begin
+      fail($sformatf("IDCODE %08h %s, expected %08h", data_out[31:0], when, IDCODE));
+    end
+  endtask
+
+  always @(negedge tck) begin
+    if (tap_watch) begin
+      if ($isunknown(tdo)) begin
+        fail("tdo unknown");
+      end else if (tap_state != TAP_SHIFT_DR && tap_state != TAP_SHIFT_IR && tdo !== 1'b0) begin
+        fail($sformatf("tdo high in TAP state %0d", tap_state));
+      end
+    end
+  end
+
+  // memory test through the TAP
+  task automatic mbist_start();
+    logic [63:0] unused;
+    tap_ir(IR_MBIST_START);
+    tap_dr(1, 64'd1, unused);
+  endtask
+
+  task automatic mbist_status(output logic [21:0] status);
+    logic [63:0] data_out;
+    tap_ir(IR_MBIST_STATUS);
+    tap_dr(22, 64'd0, data_out);
+    status = data_out[21:0];
+    if ($isunknown(status)) begin
+      fail($sformatf("MBIST_STATUS unknown: %b", status));
+    end
+  endtask
+
+  task automatic mbist_wait_done(output logic [21:0] status);
+    longint start;
+    start = clk_count;
+    mbist_status(status);
+    while (status[MBIST_DONE] !== 1'b1 && clk_count - start < 60000) begin
+      repeat (1000) begin
+        @(negedge clk);
+      end
+      mbist_status(status);
+    end
+    if (status[MBIST_DONE] !== 1'b1) begin
+      fail($sformatf("memory test not done after %0d cycles, status %06h", clk_count - start, status));
+    end else if (status[MBIST_RUNNING] !== 1'b0) begin
+      fail($sformatf("memory test done and still running, status %06h", status));
+    end
+  endtask
+
+  task automatic mbist_check_pass(input logic [21:0] status);
+    if (status[18:0] != 19'd0) begin
+      fail($sformatf("memory test failed, fail bits 18:0 = %019b", status[18:0]));
+    end
+  endtask
+
+  task automatic mbist_run();
+    logic [21:0] status;
+    mbist_start();
+    mbist_status(status);
+    if (status[MBIST_REFUSED] !== 1'b0) begin
+      fail($sformatf("memory test start refused, status %06h", status));
+    end else if (status[MBIST_RUNNING] !== 1'b1 && status[MBIST_DONE] !== 1'b1) begin
+      fail($sformatf("memory test did not start, status %06h", status));
+    end
+    mbist_wait_done(status);
+    mbist_check_pass(status);
+  endtask
+
+  // bin monitor
+  bit case_mode = 1'b0;
+  logic [63:0] stim_records [RECORDS];
+  logic [63:0] expect_records [RECORDS];
+  int expect_index = 0;
+  int rate_left = 0;
+  longint rate_first = 0;
+  longint last_bin_count = 0;
+  int bins_allowed = 0;
+  int next_bin = 0;
+  bit rhythm = 1'b0;
+
+  function automatic void skip_rate_records();
+    while (expect_index < RECORDS && expect_records[expect_index][63:60] == EXPECT_RATE) begin
+      rate_left = FFT_POINTS;
+      expect_index++;
+    end
+  endfunction
+
+  function automatic void core_reset_seen();
+    bins_allowed = 0;
+    next_bin = 0;
+    rhythm = 1'b0;
+    rate_left = 0;
+  endfunction
+
+  function automatic void check_case_bin();
+    logic [63:0] record;
+    real percent;
+    record = expect_records[expect_index];
+    if (record[63:60] == RECORD_END) begin
+      fail($sformatf("bin %0d leaves after the last expected bin", out_bin));
+      return;
+    end
+    if (record[63:60] == EXPECT_BREAK) begin
+      fail($sformatf("bin %0d leaves where the model expects a core reset", out_bin));
+      return;
+    end
+    if (out_bin !== record[42:32] || out_i !== record[31:16] || out_q !== record[15:0]
+        || out_erasure !== record[45] || out_ingress !== record[44]) begin
+      fail($sformatf("expect record %0d: bin %0d i %04h q %04h erasure %b ingress %b, expected bin %0d i %04h q %04h erasure %b ingress %b",
+                     expect_index, out_bin, out_i, out_q, out_erasure, out_ingress,
+                     record[42:32], record[31:16], record[15:0], record[45], record[44]));
+    end
+    expect_index++;
+    if (rate_left > 0) begin
+      if (rate_left == FFT_POINTS) begin
+        rate_first = clk_count;
+      end
+      rate_left--;
+      if (rate_left == 0) begin
+        percent = 100.0 * FFT_POINTS / real'(clk_count - rate_first + 1);
+        rate_seen = 1'b1;
+        if (percent < rate_worst) begin
+          rate_worst = percent;
+        end
+      end
+    end
+    skip_rate_records();
+  endfunction
+
+  function automatic void check_directed_bin();
+    if (bins_allowed <= 0) begin
+      fail($sformatf("bin %0d leaves with no complete frame behind it", out_bin));
+      return;
+    end
+    bins_allowed--;
+    if (out_bin !== 11'(next_bin)) begin
+      fail($sformatf("bin %0d leaves, expected bin %0d", out_bin, next_bin));
+    end
+    next_bin = (int'(out_bin) + 1) % FFT_POINTS;
+    if (out_i !== 16'h0000 || out_q !== 16'h0000 || out_erasure !== 1'b0 || out_ingress !== 1'b0) begin
+      fail($sformatf("bin %0d of a silent frame: i %04h q %04h erasure %b ingress %b",
+                     out_bin, out_i, out_q, out_erasure, out_ingress));
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    if (core_watch) begin
+      if ($isunknown(out_valid) || $isunknown(out_erasure) || $isunknown(out_ingress)) begin
+        fail($sformatf("unknown output: out_valid %b out_erasure %b out_ingress %b",
+                       out_valid, out_erasure, out_ingress));
+      end else if (!rst_n && out_valid) begin
+        fail("out_valid high during core reset");
+      end else if (out_valid) begin
+        last_bin_count = clk_count;
+        if (case_mode) begin
+          check_case_bin();
+        end else begin
+          check_directed_bin();
+        end
+      end else if (rhythm) begin
+        fail("gap in the bin stream");
+      end
+    end
+  end
+
+  // directed traffic: silent frames, so every bin is zero
+  task automatic send_frames(input int frames, input int prefix, input int rhythm_from);
+    for (int frame = 0; frame < frames; frame++) begin
+      for (int n = 0; n < prefix + FFT_POINTS; n++) begin
+        @(negedge clk);
+        in_valid = 1'b1;
+        in_sym_start = n == 0;
+        in_i = 16'h0000;
+        in_q = 16'h0000;
+        if (frame >= rhythm_from && n == 16) begin
+          rhythm = 1'b1;
+        end
+        if (frame == frames - 1 && n == prefix + FFT_POINTS - 16) begin
+          rhythm = 1'b0;
+        end
+        if (n == prefix + FFT_POINTS - 1) begin
+          bins_allowed += FFT_POINTS;
+        end
+      end
+    end
+    hold_input();
+  endtask
+
+  task automatic stop_traffic_and_flush();
+    reg_write(REG_CTRL, 16'h0000);
+    wait_idle();
+    repeat (64) begin
+      @(negedge clk);
+    end
+    if (bins_allowed != 0) begin
+      fail($sformatf("%0d bins never left", bins_allowed));
+      bins_allowed = 0;
+    end
+  endtask
+
+  task automatic start_traffic(input int prefix);
+    wait_sweep_done();
+    reg_write(REG_CP_LEN, 16'(prefix));
+    reg_write(REG_CTRL, 16'h0001);
+    wait_accepting();
+  endtask
+
+  task automatic traffic_burst(input int frames, input int prefix);
+    start_traffic(prefix);
+    send_frames(frames, prefix, frames);
+    stop_traffic_and_flush();
+  endtask
+
+  // model-driven runs
+  function automatic string case_phase(input string name);
+    case (name)
+      "workload": return "peak workload";
+      "acquire": return "R2 R9 R10 tracker acquisition and ingress flags";
+      "offcentre": return "R3 carrier off the bin centre";
+      "floor": return "R1 load step and floor recovery";
+      "framing": return "R15 framing settings and early starts";
+      "flush": return "R14 disable flush re-enable";
+      "reset_traffic": return "R4 R18 core reset in traffic";
+      "bist": return "memory test releases every tracker";
+      default: return {"case ", name};
+    endcase
+  endfunction
+
+  function automatic bit readable(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail($sformatf("cannot read %s", path));
+      return 1'b0;
+    end
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  task automatic run_case();
+    string stim_path;
+    string expect_path;
+    logic [63:0] record;
+    logic [15:0] value;
+    int index;
+    int found;
+    bit done;
+    real length;
+    stim_path = {cases_dir, "/", test_name, "/stim.hex"};
+    expect_path = {cases_dir, "/", test_name, "/expect.hex"};
+    if (!readable(stim_path) || !readable(expect_path)) begin
+      return;
+    end
+    foreach (stim_records[i]) begin
+      stim_records[i] = {RECORD_END, 60'd0};
+      expect_records[i] = {RECORD_END, 60'd0};
+    end
+    $readmemh(stim_path, stim_records);
+    $readmemh(expect_path, expect_records);
+    phase(case_phase(test_name));
+    case_mode = 1'b1;
+    expect_index = 0;
+    skip_rate_records();
+    index = 0;
+    done = 1'b0;
+    while (!done) begin
+      record = stim_records[index];
+      index++;
+      case (record[63:60])
+        STIM_SAMPLE: begin
+          @(negedge clk);
+          in_valid = record[33];
+          in_sym_start = record[32];
+          in_i = record[31:16];
+          in_q = record[15:0];
+        end
+        STIM_WRITE: begin
+          hold_input();
+          reg_write(record[23:16], record[15:0]);
+        end
+        STIM_IDLE: begin
+          for (longint n = 0; n < longint'(record[31:0]); n++) begin
+            hold_input();
+          end
+        end
+        STIM_WAIT_IDLE: begin
+          hold_input();
+          wait_idle();
+        end
+        STIM_CORE_RESET: begin
+          phase("core reset");
+          hold_input();
+          #(clk_period / 4.0);
+          length = clk_period * record[31:0];
+          if (length < CORE_RESET_MIN + 1.0) begin
+            length = CORE_RESET_MIN + 1.0;
+          end
+          pulse_resets(HIT_CORE, length, 0.0, 0.0);
+          found = -1;
+          for (int i = expect_index; i < RECORDS && found < 0; i++) begin
+            if (expect_records[i][63:60] == EXPECT_BREAK) begin
+              found = i;
+            end else if (expect_records[i][63:60] == RECORD_END) begin
+              break;
+            end
+          end
+          if (found < 0) begin
+            fail("core reset with no BREAK record left in expect.hex");
+          end else begin
+            expect_index = found + 1;
+            skip_rate_records();
+          end
+          // the node must see the core out of reset before the next access
+          repeat (6) begin
+            @(negedge ring_clk);
+          end
+        end
+        STIM_CHECK_READ: begin
+          hold_input();
+          reg_read(record[23:16], value);
+          if (value !== record[15:0]) begin
+            fail($sformatf("CHECK_READ of %02h gives %04h, expected %04h", record[23:16], value, record[15:0]));
+          end
+        end
+        STIM_BIST: begin
+          phase("memory test");
+          hold_input();
+          mbist_run();
+        end
+        STIM_MARK: begin
+          if (record[31:0] == 32'd1) begin
+            $display("FIGURE peak_from_ns %0.3f", $realtime);
+          end else if (record[31:0] == 32'd2) begin
+            $display("FIGURE peak_to_ns %0.3f", $realtime);
+          end
+        end
+        STIM_WAIT_SWEEP: begin
+          hold_input();
+          wait_sweep_done();
+        end
+        RECORD_END: begin
+          done = 1'b1;
+        end
+        default: begin
+          fail($sformatf("stim record %0d has unknown kind %0d", index - 1, record[63:60]));
+          done = 1'b1;
+        end
+      endcase
+      if (index >= RECORDS) begin
+        fail("stim.hex has no END record");
+        done = 1'b1;
+      end
+    end
+    hold_input();
+    last_bin_count = clk_count;
+    while (expect_records[expect_index][63:60] != RECORD_END && clk_count - last_bin_count < 20000) begin
+      @(negedge clk);
+    end
+    if (expect_records[expect_index][63:60] != RECORD_END) begin
+      found = 0;
+      for (int i = expect_index; i < RECORDS && expect_records[i][63:60] != RECORD_END; i++) begin
+        if (expect_records[i][63:60] == EXPECT_BIN) begin
+          found++;
+        end
+      end
+      fail($sformatf("%0d expected bins never left, first is record %0d", found, expect_index));
+    end
+    cycles_end = clk_count;
+    repeat (256) begin
+      @(negedge clk);
+    end
+    if (test_name == "workload" && !rate_seen) begin
+      fail("the workload has no RATE record");
+    end
+  endtask
+
+  // ring_tap: register map, ring packets and TAP
+  task automatic run_ring_tap();
+    logic [15:0] value;
+    logic [15:0] patterns [4];
+    logic [63:0] data_out;
+    logic [63:0] pattern;
+    logic [3:0] codes [13];
+    int tag_first;
+    int tag_second;
+    bit answered;
+    bit accepted;
+    logic [15:0] packets [18];
+
+    phase("ring register map after reset");
+    wait_sweep_done();
+    for (int address = 0; address < 256; address++) begin
+      reg_check(8'(address), reset_value(8'(address)));
+    end
+
+    phase("ring writes and read back of every RW register");
+    patterns = '{16'hFFFF, 16'h0000, 16'hA5A5, 16'h5A5A};
+    for (int address = 0; address < 256; address++) begin
+      if (is_rw(8'(address)) && 8'(address) != REG_CTRL) begin
+        foreach (patterns[p]) begin
+          reg_write(8'(address), patterns[p]);
+          reg_check(8'(address), patterns[p] & rw_mask(8'(address)));
+        end
+        reg_write(8'(address), reset_value(8'(address)));
+      end
+    end
+    reg_write(REG_CTRL, 16'hFFFE);
+    reg_check(REG_CTRL, 16'h0000);
+    reg_write(REG_CTRL, 16'hFFFF);
+    reg_check(REG_CTRL, 16'h0001);
+    wait_accepting();
+    reg_check(REG_STATUS, 16'h0001);
+    reg_write(REG_CTRL, 16'h0000);
+    reg_check(REG_CTRL, 16'h0000);
+    wait_idle();
+    reg_check(REG_STATUS, 16'h0002);
+
+    // the enable loaded the floor from FLOOR_INIT
+    reg_check(REG_FLOOR_LO, reset_value(REG_FLOOR_INIT_LO));
+    reg_check(REG_FLOOR_HI, reset_value(REG_FLOOR_INIT_HI));
+
+    phase("ring writes to read-only and unmapped addresses");
+    for (int address = 0; address < 256; address++) begin
+      if (!is_rw(8'(address))) begin
+        reg_write(8'(address), ~16'(address) ^ 16'h00FF);
+      end
+    end
+    for (int address = 0; address < 256; address++) begin
+      if (8'(address) == REG_FLOOR_HI) begin
+        reg_check(REG_FLOOR_HI, reset_value(REG_FLOOR_INIT_HI));
+      end else begin
+        reg_check(8'(address), reset_value(8'(address)));
+      end
+    end
+
+    phase("ring request while another is in flight");
+    ring_request(1'b1, REG_TRIM_STEP, 16'h1357, tag_first);
+    ring_request(1'b1, REG_LOCK_THR, 16'h2468, tag_second);
+    ring_wait(tag_first, 1'b1, 16'h1357, answered, accepted, value);
+    if (!accepted) begin
+      fail("first write not accepted");
+    end
+    ring_wait(tag_second, 1'b1, 16'h2468, answered, accepted, value);
+    if (accepted) begin
+      fail("write that arrived during another access was accepted");
+    end
+    reg_check(REG_TRIM_STEP, 16'h1357);
+    reg_check(REG_LOCK_THR, reset_value(REG_LOCK_THR));
+    ring_request(1'b1, REG_GUARD, 16'h0077, tag_first);
+    ring_request(1'b0, REG_ID, 16'h0000, tag_second);
+    ring_wait(tag_first, 1'b1, 16'h0077, answered, accepted, value);
+    if (!accepted) begin
+      fail("write not accepted");
+    end
+    ring_wait(tag_second, 1'b0, 16'h0000, answered, accepted, value);
+    if (accepted) begin
+      fail("read that arrived during another access was accepted");
+    end
+    reg_check(REG_GUARD, 16'h0077);
+    reg_write(REG_GUARD, reset_value(REG_GUARD));
+    reg_write(REG_TRIM_STEP, 16'h0000);
+
+    phase("ring forwarding");
+    packets = '{{KIND_READ, 6'd1, REG_CTRL}, 16'h1234,
+                {KIND_WRITE, 6'd1, REG_CTRL}, 16'h0001,
+                {KIND_WRITE, 6'd2, REG_TRIM_STEP}, 16'hBEEF,
+                {KIND_WRITE, 6'd63, 8'h07}, 16'h8001,
+                {KIND_READ, 6'd32, 8'h00}, 16'h0000,
+                {KIND_RESPONSE, 6'b000001, 8'h01}, 16'hCAFE,
+                {KIND_RESPONSE, 6'b111110, 8'hFF}, 16'h0F0F,
+                {KIND_OTHER, 6'd0, 8'h01}, 16'hFFFF,
+                {KIND_OTHER, 6'h3F, 8'hA5}, 16'h5AA5};
+    for (int p = 0; p < 9; p++) begin
+      ring_send(packets[2 * p], packets[2 * p + 1], tag_first);
+      repeat (8) begin
+        @(negedge ring_clk);
+      end
+    end
+    ring_drain();
+    reg_check(REG_CTRL, 16'h0000);
+    reg_check(REG_TRIM_STEP, 16'h0000);
+
+    phase("ring forwarding around responses");
+    ring_request(1'b0, REG_ID, 16'h0000, tag_first);
+    for (int p = 0; p < 9; p++) begin
+      ring_send(packets[2 * p], packets[2 * p + 1], tag_second);
+    end
+    ring_wait(tag_first, 1'b0, 16'h0000, answered, accepted, value);
+    if (!accepted || value !== BLOCK_ID) begin
+      fail($sformatf("ID read between forwarded packets gives accepted %b data %04h", accepted, value));
+    end
+    ring_drain();
+    for (int p = 0; p < 9; p++) begin
+      ring_send(packets[2 * p], packets[2 * p + 1], tag_second);
+      if (p == 2) begin
+        ring_request(1'b1, REG_WARMUP, 16'h0021, tag_first);
+      end
+    end
+    ring_wait(tag_first, 1'b1, 16'h0021, answered, accepted, value);
+    if (!accepted) begin
+      fail("write between forwarded packets not accepted");
+    end
+    ring_drain();
+    reg_check(REG_WARMUP, 16'h0021);
+    reg_write(REG_WARMUP, reset_value(REG_WARMUP));
+    reg_check(REG_CTRL, 16'h0000);
+
+    phase("TAP IDCODE after reset");
+    tap_check_idcode("after trst_n");
+    tap_ir(IR_IDCODE);
+    pattern = 64'h00000000_000000C3;
+    tap_dr(40, pattern, data_out);
+    if (data_out[31:0] !== IDCODE || data_out[39:32] !== 8'hC3) begin
+      fail($sformatf("IDCODE scan of 40 bits gives %010h", data_out[39:0]));
+    end
+
+    phase("TAP BYPASS and unused codes");
+    codes = '{4'b1111, 4'b0000, 4'b0010, 4'b0011, 4'b0100, 4'b0101, 4'b0110,
+              4'b0111, 4'b1010, 4'b1011, 4'b1100, 4'b1101, 4'b1110};
+    foreach (codes[c]) begin
+      pattern = {32'd0, 16'($urandom), 16'($urandom)};
+      tap_ir(codes[c]);
+      tap_dr(33, pattern, data_out);
+      if (data_out[0] !== 1'b0 || data_out[32:1] !== pattern[31:0]) begin
+        fail($sformatf("code %04b: bypass scan of %08h gives %09h", codes[c], pattern[31:0], data_out[32:0]));
+      end
+    end
+
+    phase("TAP pause states");
+    tap_scan_paused(1'b1, 4, 2, {60'd0, IR_IDCODE}, data_out);
+    if (data_out[3:0] !== IR_CAPTURE) begin
+      fail($sformatf("IR capture through Pause-IR gives %04b", data_out[3:0]));
+    end
+    tap_scan_paused(1'b0, 32, 11, 64'd0, data_out);
+    if (data_out[31:0] !== IDCODE) begin
+      fail($sformatf("IDCODE through Pause-DR gives %08h", data_out[31:0]));
+    end
+
+    phase("TAP reset by tms");
+    tap_ir(IR_BYPASS);
+    tap_init();
+    tap_check_idcode("after five tms highs");
+
+    phase("TAP reset by trst_n");
+    tap_ir(IR_BYPASS);
+    pulse_resets(HIT_TAP, 0.0, 0.0, TAP_RESET_MIN + 7.0);
+    tap_init();
+    tap_check_idcode("after trst_n");
+
+    phase("TAP memory test status after reset");
+    mbist_status(pattern[21:0]);
+    if (pattern[21:0] !== 22'd0) begin
+      fail($sformatf("MBIST_STATUS after reset is %06h", pattern[21:0]));
+    end
+  endtask
+
+  // One ring write with resets asserted offset ring cycles after its header,
+  // then an access in the first cycle after the resets end.
+  task automatic ring_handshake_trial(input int hits, input int offset, input bit minimum);
+    logic [15:0] old_value;
+    logic [15:0] new_value;
+    logic [15:0] old_lock;
+    logic [15:0] new_lock;
+    logic [15:0] value;
+    logic [15:0] echo;
+    int write_tag;
+    int access_tag;
+    bit answered;
+    bit accepted;
+    bit access_answered;
+    bit access_accepted;
+    real extra;
+    bit core_hit;
+    bit ring_hit;
+    string label;
+    core_hit = (hits & HIT_CORE) != 0;
+    ring_hit = (hits & HIT_RING) != 0;
+    extra = minimum ? 0.0 : 3.0;
+    label = $sformatf("resets %0d at cycle %0d", hits, offset);
+    old_value = 16'h3000 + 16'(offset);
+    new_value = ~old_value;
+    old_lock = 16'h0100 + 16'(offset);
+    new_lock = 16'h0C00 + 16'(offset);
+    reg_write(REG_TRIM_STEP, old_value);
+    reg_write(REG_LOCK_THR, old_lock);
+    fork
+      ring_request(1'b1, REG_TRIM_STEP, new_value, write_tag);
+      begin
+        @(ring_header_event);
+        repeat (offset) begin
+          @(negedge ring_clk);
+        end
+        #(RING_PERIOD / 4.0);
+        pulse_resets(hits, CORE_RESET_MIN + extra, RING_RESET_MIN + extra, TAP_RESET_MIN + extra);
+      end
+    join
+    ring_request(1'b1, REG_LOCK_THR, new_lock, access_tag);
+    ring_wait(write_tag, 1'b1, new_value, answered, accepted, echo);
+    ring_wait(access_tag, 1'b1, new_lock, access_answered, access_accepted, echo);
+    if ((hits & HIT_TAP) != 0) begin
+      tap_init();
+      tap_check_idcode(label);
+    end
+    reg_access_retry(1'b0, REG_TRIM_STEP, 16'h0000, value);
+    if (core_hit) begin
+      if (value !== 16'h0000 && !(value === new_value && !(answered && !accepted))) begin
+        fail($sformatf("%s: TRIM_STEP reads %04h after a core reset (write %04h %s)", label, value, new_value,
+                       answered ? (accepted ? "accepted" : "refused") : "unanswered"));
+      end
+    end else if (ring_hit) begin
+      if (value !== old_value && !(value === new_value && !(answered && !accepted))) begin
+        fail($sformatf("%s: TRIM_STEP reads %04h, before %04h, write %04h %s", label, value, old_value, new_value,
+                       answered ? (accepted ? "accepted" : "refused") : "unanswered"));
+      end
+    end else begin
+      if (!accepted || value !== new_value) begin
+        fail($sformatf("%s: write accepted %b, TRIM_STEP reads %04h, expected %04h", label, accepted, value, new_value));
+      end
+    end
+    reg_access_retry(1'b0, REG_LOCK_THR, 16'h0000, value);
+    if (access_accepted) begin
+      if (value !== new_lock) begin
+        fail($sformatf("%s: accepted write of LOCK_THR %04h reads %04h", label, new_lock, value));
+      end
+    end else if (core_hit ? value !== reset_value(REG_LOCK_THR) : value !== old_lock) begin
+      fail($sformatf("%s: refused write of LOCK_THR %04h, register reads %04h", label, new_lock, value));
+    end
+    if (!ring_hit && !access_answered) begin
+      fail($sformatf("%s: access after the reset not answered", label));
+    end
+    if (core_hit) begin
+      wait_sweep_done();
+    end
+  endtask
+
+  // One memory-test start with resets asserted offset tck cycles after Update-DR.
+  bit mbist_waited [8] = '{default: 1'b0};
+
+  task automatic mbist_handshake_trial(input int hits, input int offset);
+    logic [21:0] status;
+    logic [15:0] value;
+    string label;
+    label = $sformatf("resets %0d at tck %0d after the start", hits, offset);
+    wait_idle();
+    wait_sweep_done();
+    fork
+      mbist_start();
+      begin
+        @(tap_update_event);
+        repeat (offset) begin
+          @(negedge tck);
+        end
+        #(TCK_PERIOD / 4.0);
+        pulse_resets_minimum(hits);
+      end
+    join
+    if ((hits & HIT_TAP) != 0) begin
+      tap_init();
+      tap_check_idcode(label);
+    end
+    reg_access_retry(1'b1, REG_TRIM_STEP, 16'h0000 + 16'(offset), value);
+    reg_access_retry(1'b0, REG_TRIM_STEP, 16'h0000, value);
+    if (value !== 16'(offset)) begin
+      fail($sformatf("%s: TRIM_STEP reads %04h", label, value));
+    end
+    mbist_status(status);
+    if ((hits & HIT_CORE) == 0 && status[MBIST_REFUSED] !== 1'b0) begin
+      fail($sformatf("%s: start refused while idle, status %06h", label, status));
+    end
+    if (hits == HIT_RING && status[MBIST_RUNNING] !== 1'b1 && status[MBIST_DONE] !== 1'b1) begin
+      fail($sformatf("%s: memory test did not start, status %06h", label, status));
+    end
+    if (status[MBIST_RUNNING] === 1'b1) begin
+      if (!mbist_waited[hits]) begin
+        mbist_wait_done(status);
+        mbist_check_pass(status);
+        mbist_waited[hits] = 1'b1;
+      end else begin
+        #(clk_period / 3.0);
+        pulse_resets_minimum(HIT_CORE);
+        mbist_status(status);
+        if (status[MBIST_RUNNING] !== 1'b0 || status[MBIST_DONE] !== 1'b0) begin
+          fail($sformatf("%s: core reset leaves MBIST_STATUS %06h", label, status));
+        end
+      end
+    end else if (status[MBIST_DONE] === 1'b1) begin
+      mbist_check_pass(status);
+    end
+    wait_sweep_done();
+  endtask
+
+  task automatic run_reset_ring();
+    phase("R5 core reset during a ring write");
+    wait_sweep_done();
+    for (int offset = 0; offset < 16; offset++) begin
+      ring_handshake_trial(HIT_CORE, offset, 1'b0);
+    end
+    phase("R5 ring reset during a ring write");
+    for (int offset = 0; offset < 16; offset++) begin
+      ring_handshake_trial(HIT_RING, offset, 1'b0);
+    end
+  endtask
+
+  task automatic run_reset_min();
+    int kinds [4];
+    kinds = '{HIT_CORE, HIT_RING, HIT_TAP, HIT_ALL};
+    phase("minimum resets from a random start");
+    traffic_burst(1, 8);
+    foreach (kinds[k]) begin
+      phase($sformatf("minimum resets %0d during a ring write", kinds[k]));
+      for (int offset = 0; offset < 12; offset++) begin
+        ring_handshake_trial(kinds[k], offset, 1'b1);
+      end
+      traffic_burst(1, 8);
+    end
+    foreach (kinds[k]) begin
+      phase($sformatf("minimum resets %0d during a memory test start", kinds[k]));
+      for (int offset = 0; offset < 6; offset++) begin
+        mbist_handshake_trial(kinds[k], offset);
+      end
+      traffic_burst(1, 8);
+    end
+  endtask
+
+  // bist_tap. The SRAM wrappers assert the datasheet rule that MEN and
+  // BIST_MEN stay low for a cycle on each side of every BIST_EN change, and
+  // those assertions are live in every run, so the bench does not look
+  // inside dut for it.
+  task automatic run_bist_tap();
+    logic [63:0] scan_out_bits;
+    logic [21:0] status;
+    logic [15:0] value;
+
+    phase("R6 memory test start during traffic");
+    start_traffic(0);
+    fork
+      send_frames(8, 0, 3);
+      begin
+        repeat (4 * FFT_POINTS + 100) begin
+          @(negedge clk);
+        end
+        mbist_start();
+        mbist_status(status);
+        if (status !== {1'b1, 21'd0}) begin
+          fail($sformatf("start during traffic gives MBIST_STATUS %06h, expected refused only", status));
+        end
+        reg_read(REG_STATUS, value);
+        if (value !== 16'h0001) begin
+          fail($sformatf("STATUS %04h during traffic after a refused start", value));
+        end
+      end
+    join
+    stop_traffic_and_flush();
+
+    phase("R6 memory test start during the flush");
+    start_traffic(0);
+    send_frames(1, 0, 1);
+    reg_write(REG_CTRL, 16'h0000);
+    mbist_start();
+    mbist_status(status);
+    if (status[MBIST_REFUSED] !== 1'b1 || status[MBIST_RUNNING] !== 1'b0) begin
+      fail($sformatf("start during the flush gives MBIST_STATUS %06h", status));
+    end
+    stop_traffic_and_flush();
+
+    phase("R6 memory test while disabled and idle");
+    mbist_start();
+    mbist_status(status);
+    if (status !== {1'b0, 1'b1, 20'd0}) begin
+      fail($sformatf("start while idle gives MBIST_STATUS %06h, expected running only", status));
+    end
+    reg_read(REG_STATUS, value);
+    if (value[STATUS_BIST_RUNNING] !== 1'b1 || value[STATUS_BIST_DONE] !== 1'b0) begin
+      fail($sformatf("STATUS %04h while the memory test runs", value));
+    end
+
+    phase("R6 trst_n in mid-test");
+    repeat (2000) begin
+      @(negedge clk);
+    end
+    pulse_resets(HIT_TAP, 0.0, 0.0, 3 * TCK_PERIOD);
+    tap_init();
+    tap_check_idcode("after trst_n in mid-test");
+    mbist_status(status);
+    if (status[MBIST_RUNNING] !== 1'b1) begin
+      fail($sformatf("memory test stopped by trst_n, MBIST_STATUS %06h", status));
+    end
+
+    phase("R6 memory test start while a test runs");
+    mbist_start();
+    mbist_status(status);
+    if (status[MBIST_REFUSED] !== 1'b1 || status[MBIST_RUNNING] !== 1'b1) begin
+      fail($sformatf("second start gives MBIST_STATUS %06h", status));
+    end
+    mbist_wait_done(status);
+    mbist_check_pass(status);
+    reg_read(REG_STATUS, value);
+    if (value[STATUS_BIST_DONE] !== 1'b1 || value[STATUS_BIST_FAILED] !== 1'b0
+        || value[STATUS_BIST_RUNNING] !== 1'b0) begin
+      fail($sformatf("STATUS %04h after the memory test", value));
+    end
+    wait_sweep_done();
+    wait_idle();
+    mbist_status(status);
+    if (status[MBIST_DONE] !== 1'b1 || status[18:0] !== 19'd0) begin
+      fail($sformatf("MBIST_STATUS %06h after the sweep, expected done", status));
+    end
+
+    phase("R6 memory test start during the clear sweep");
+    tap_ir(IR_MBIST_START);
+    #(clk_period / 3.0);
+    pulse_resets(HIT_CORE, CORE_RESET_MIN + 2.0, 0.0, 0.0);
+    tap_dr(1, 64'd1, scan_out_bits);
+    mbist_status(status);
+    if (status !== {1'b1, 21'd0}) begin
+      fail($sformatf("start during the clear sweep gives MBIST_STATUS %06h", status));
+    end
+    reg_read(REG_STATUS, value);
+    if (value[STATUS_BIST_DONE] !== 1'b0) begin
+      fail($sformatf("STATUS %04h after a core reset still shows the memory test done", value));
+    end
+
+    phase("R6 traffic after the memory test");
+    traffic_burst(3, 0);
+  endtask
+
+  // run sequence
+  initial begin
+    real length;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", cases_dir));
+    void'($value$plusargs("period_ns=%f", clk_period));
+    length = test_name == "reset_min" ? 0.0 : 100.0;
+    #0.5;
+    pulse_resets(HIT_ALL, CORE_RESET_MIN + length, RING_RESET_MIN + length, TAP_RESET_MIN + length);
+    core_watch = 1'b1;
+    ring_watch = 1'b1;
+    tap_watch = 1'b1;
+    tap_init();
+    case (test_name)
+      "ring_tap": run_ring_tap();
+      "reset_ring": run_reset_ring();
+      "reset_min": run_reset_min();
+      "bist_tap": run_bist_tap();
+      default: run_case();
+    endcase
+    finish_run();
+  end
+
+endmodule
