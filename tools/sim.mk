@@ -1,0 +1,56 @@
+# Testbench runs in Poppy (make bench, or make bench-RUN for one run)
+
+BENCH_RUNS := workload acquire offcentre floor framing flush reset_traffic bist \
+              ring_tap reset_ring reset_min bist_tap
+BENCH_DIR ?= build/bench
+BENCH_SEED ?= 1
+BENCH_PERIOD_NS ?= 7.692
+# extra simulator options for every run, for example a two-state zero start:
+# BENCH_OPTIONS="--two-state=0 --two-state-module ins"
+BENCH_OPTIONS ?=
+
+# kit simulation models of the SRAM macros and the clock-gate cell
+KIT_REF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+BENCH_MODELS := \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+BENCH_RTL := rtl/ins_pkg.sv $(filter-out rtl/ins_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_FILES := $(BENCH_RTL) tb/ins_tb.sv
+
+# random start state for the minimum-reset run
+BENCH_OPTIONS_reset_min := --two-state=random:$(BENCH_SEED) --two-state-module ins
+
+.PHONY: bench $(addprefix bench-,$(BENCH_RUNS))
+
+bench: $(addprefix bench-,$(BENCH_RUNS))
+
+$(BENCH_DIR):
+	mkdir -p $@
+
+$(BENCH_DIR)/files.f: $(BENCH_FILES) $(lastword $(MAKEFILE_LIST)) | $(BENCH_DIR)
+	printf '%s\n' +define+FUNCTIONAL $(BENCH_MODELS) $(BENCH_FILES) > $@
+
+# A run passes when its last line is BENCH PASS. A failing run listed in
+# tb/pending is reported and does not stop the target.
+$(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_DIR)/files.f
+	@poppy sim -f $< --top ins_tb --seed $(BENCH_SEED) $(BENCH_OPTIONS) $(BENCH_OPTIONS_$*) \
+	  +test=$* +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$*.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(BENCH_DIR)/$*.log)" = "BENCH PASS" ] \
+	    && ! grep -q "BENCH FAIL" $(BENCH_DIR)/$*.log; then \
+	  echo "bench $*: pass"; \
+	elif grep -Eq ":bench:run/test=$*([*, ]|$$)" tb/pending 2>/dev/null; then \
+	  echo "bench $*: fails, pending in tb/pending ($(BENCH_DIR)/$*.log)"; \
+	else \
+	  grep "BENCH FAIL" $(BENCH_DIR)/$*.log | head -n 5; \
+	  echo "bench $*: FAIL ($(BENCH_DIR)/$*.log)"; \
+	  exit 1; \
+	fi
