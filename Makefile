@@ -1,0 +1,57 @@
+# Coelacanth-INS: model, bench, synthesis, layout and sign-off
+#
+#   make vectors      regenerate the bench cases from the reference model
+#   make model-test   self-tests of the reference model
+#   make bench        bench runs in the project's simulator (tools/sim.mk)
+#   make signoff-bench  lock, design and bench checks of the sign-off tool
+#   make place        synthesis, floorplan, scan flop swap and placement
+#   make early        sign-off's constraint check on the placed design, every mode
+#   make equiv        equivalence of the synthesized netlist with the RTL
+#   make ci           everything that continuous integration runs
+#   make signoff      the whole sign-off run on the final layout
+#
+# Tool-specific commands live in tools/ (see tools/README.rst).
+
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/ins.toml
+BUILD_DIR ?= build/ins
+SIGNOFF_JOBS ?= 8
+
+include tools/flow.mk
+-include tools/sim.mk
+-include tools/equiv.mk
+
+.PHONY: help vectors vectors-check model-test signoff-bench mutants early floorplan-check ci signoff
+
+help:
+	@sed -n '3,13p' Makefile
+
+vectors:
+	$(PYTHON) model/gen_cases.py
+
+vectors-check:
+	rm -rf build/cases-check
+	mkdir -p build/cases-check
+	cp -r tests/cases build/cases-check/committed
+	$(PYTHON) model/gen_cases.py
+	diff -r build/cases-check/committed tests/cases
+
+model-test:
+	$(PYTHON) -m pytest -q model/test_model.py
+
+signoff-bench:
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/mutants
+
+early: $(BUILD_DIR)/3_place.def
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD_DIR)/3_place.def --out build/signoff/early
+
+floorplan-check: $(BUILD_DIR)/3_place.def
+	$(PYTHON) scripts/check_floorplan.py $(BUILD_DIR)/3_place.def
+
+signoff:
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS)
