@@ -1,0 +1,111 @@
+# Layout settings for ins, by stage of the flow
+
+# Design and kit
+set design ins
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/ins"}]
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# The technology LEF is the flow platform's copy, which sign-off reads as
+# well: the kit's own names via rules that the platform's copy lacks, and a
+# DEF whose vias name them cannot be read against it.
+set tech_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set cell_lib $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set sram_names {
+  RM_IHPSG13_2P_512x32_c2_bm_bist
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+  RM_IHPSG13_2P_256x16_c2_bm_bist
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+  RM_IHPSG13_1P_512x32_c2_bm_bist
+}
+set sdc_file constraints/func.sdc
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
+
+# Floorplan. 5600 x 1400 um leaves 4.6 mm2 of core beside the macros and
+# their keep-outs, which the placed cells (2.27 mm2 with scan flops and repair
+# buffers) fill to 49%, with room for the clock tree and the hold buffers.
+set die_width 5600.0
+set die_height 1400.0
+set core_margin 10.08
+set site CoreSite
+set row_height 3.78
+
+# Macro rows, west to east, as {master instance} patterns. The instance
+# pattern is matched against the wrapper's path, without the generate block
+# and macro names inside it. A bar in the north row marks the gap that
+# carries clk and rst_n at the middle of the north edge.
+set row_north {
+  {RM_IHPSG13_2P_512x32* *u_fft*1024_a*}
+  {RM_IHPSG13_2P_512x32* *u_fft*1024_b*}
+  {RM_IHPSG13_2P_512x32* *u_fft*512*}
+  |
+  {RM_IHPSG13_2P_256x32* *u_fft*256*}
+  {RM_IHPSG13_2P_256x32* *u_fft*128*}
+  {RM_IHPSG13_2P_256x32* *u_fft*64*}
+}
+set row_middle {
+  {RM_IHPSG13_2P_256x16* *u_output*u_flags*}
+  {RM_IHPSG13_1P_512x32* *u_stats*bank0*u_pp*}
+  {RM_IHPSG13_1P_512x32* *u_stats*bank1*u_pp*}
+  {RM_IHPSG13_2P_512x32* *u_symbuf*bank0*}
+  {RM_IHPSG13_2P_512x32* *u_symbuf*bank1*}
+  {RM_IHPSG13_2P_512x32* *u_symbuf*bank2*}
+  {RM_IHPSG13_2P_512x32* *u_symbuf*bank3*}
+}
+set row_south {
+  {RM_IHPSG13_1P_512x64* *u_stats*bank0*u_mv*}
+  {RM_IHPSG13_1P_512x64* *u_stats*bank1*u_mv*}
+  {RM_IHPSG13_1P_512x64* *u_stats*bank2*u_mv*}
+  {RM_IHPSG13_1P_512x32* *u_stats*bank2*u_pp*}
+  {RM_IHPSG13_1P_512x32* *u_stats*bank3*u_pp*}
+  {RM_IHPSG13_1P_512x64* *u_stats*bank3*u_mv*}
+}
+
+# Row N hangs from the north edge and row S stands on the south edge. Row M
+# is centred in x, and its bottom edge sits row_middle_y above the die's
+# bottom, which splits the height between band A (above) and band B.
+set row_middle_y 546.0
+set row_south_x 700.0
+
+# Keep-outs around each macro: its pin edge, and the other three edges. Two
+# neighbours in a row stand two side halos apart.
+set halo_pin 40.0
+set halo_side 20.0
+
+# Standard cells over the core that the macros and keep-outs leave
+set cell_utilization {0.30 0.70}
+
+# Pins by edge, and their layers
+set pin_layer_vertical Metal4
+set pin_layer_horizontal Metal3
+set sample_pins {in_i[*] in_q[*] in_valid in_sym_start}
+set clock_pins {clk rst_n}
+set bin_pins {out_i[*] out_q[*] out_bin[*] out_erasure out_ingress out_valid}
+set west_pins {ring_* tck tms tdi tdo trst_n scan_en scan_mode scan_in[*] scan_out[*]}
+
+# Power grid
+set rail_width 0.44
+set strap_tm1_width 30.0
+set strap_tm1_spacing 4.0
+set strap_tm1_per_tap_pitch 8
+set strap_m4_width 2.0
+set strap_m5_width 4.0
+set strap_m5_pitch [expr {10 * $row_height}]
+set strap_m5_first_row 2
+set macro_m5_width 3.0
+set macro_m5_pitch 24.0
+set supply_taps 6
+set supply_volts 1.2
+set ir_activity 0.2
+set ir_typical_lib $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+# Scan chains, stitched after global placement
+set scan_chains 16
+
+# Placement
+set place_density 0.60
+set place_seed 1
+
+# Local overrides for trial runs
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  source $::env(FLOW_SETTINGS)
+}
