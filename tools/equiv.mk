@@ -2,3 +2,8 @@
 .PHONY: equiv
 equiv: $(BUILD_DIR)/1_synth.v
 	tools/equiv.sh $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/synth/stages build/equiv
+
+# the last netlist of the layout flow, with scan chains stitched
+.PHONY: equiv-place
+equiv-place: $(BUILD_DIR)/3_place.def
+	tools/equiv.sh $(BUILD_DIR)/3_place.v $(BUILD_DIR)/synth/stages build/equiv-place

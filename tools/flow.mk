@@ -1,0 +1,67 @@
+# Synthesis and layout of ins with gatesyn and laypnr, included by the Makefile
+
+BUILD_DIR ?= build/ins
+THREADS := 8
+RTL_FILES ?= rtl/ins_pkg.sv $(filter-out rtl/ins_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SYN_SDC ?= constraints/func.sdc
+SDC_FILES := $(wildcard constraints/*.sdc)
+
+GATESYN := gatesyn
+LAYPNR := laypnr -threads $(THREADS) -no_splash -exit
+
+SYN_INPUTS := tools/syn.tcl $(RTL_FILES) $(SDC_FILES)
+FLOORPLAN_INPUTS := $(BUILD_DIR)/1_synth.v $(SDC_FILES) flow/settings.tcl flow/load.tcl flow/rc.tcl \
+  flow/tracks.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl flow/run.sh
+PLACE_INPUTS := $(BUILD_DIR)/2_floorplan.def $(SDC_FILES) flow/settings.tcl flow/rc.tcl flow/place.tcl flow/scan_stitch.tcl \
+  scripts/check_floorplan.py
+IR_INPUTS := $(BUILD_DIR)/3_place.def flow/settings.tcl flow/ir.tcl flow/ir_summary.py
+
+# A stage runs again only when the content of one of its inputs changes. Its
+# .sha file holds their checksums and is rewritten only when they differ.
+define checksums
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: synth floorplan place ir synth-units FORCE
+FORCE:
+
+synth: $(BUILD_DIR)/1_synth.v
+floorplan: $(BUILD_DIR)/2_floorplan.def
+place: $(BUILD_DIR)/3_place.def
+ir: $(BUILD_DIR)/ir_VDD.voltage.csv
+
+$(BUILD_DIR)/.synth.sha: FORCE
+	$(call checksums,$(SYN_INPUTS))
+$(BUILD_DIR)/.floorplan.sha: $(BUILD_DIR)/1_synth.v FORCE
+	$(call checksums,$(FLOORPLAN_INPUTS))
+$(BUILD_DIR)/.place.sha: $(BUILD_DIR)/2_floorplan.def FORCE
+	$(call checksums,$(PLACE_INPUTS))
+$(BUILD_DIR)/.ir.sha: $(BUILD_DIR)/3_place.def FORCE
+	$(call checksums,$(IR_INPUTS))
+
+$(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/.synth.sha
+	@mkdir -p $(BUILD_DIR)/synth $(BUILD_DIR)/logs
+	$(GATESYN) tools/syn.tcl $(BUILD_DIR)/synth $(SYN_SDC) $(RTL_FILES) > $(BUILD_DIR)/logs/synth.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/logs/synth.log; exit 1; }
+	@grep -h "\[FLOW-040\]" $(BUILD_DIR)/logs/synth.log || true
+	cp $(BUILD_DIR)/synth/ins.v $@
+
+$(BUILD_DIR)/2_floorplan.def: $(BUILD_DIR)/.floorplan.sha
+	BUILD_DIR=$(BUILD_DIR) NETLIST=$(BUILD_DIR)/1_synth.v PNR="$(LAYPNR)" flow/run.sh floorplan
+
+$(BUILD_DIR)/3_place.def: $(BUILD_DIR)/.place.sha
+	BUILD_DIR=$(BUILD_DIR) PNR="$(LAYPNR)" flow/run.sh place
+	python3 scripts/check_floorplan.py $@ | tee $(BUILD_DIR)/logs/check_floorplan.log
+
+$(BUILD_DIR)/ir_VDD.voltage.csv: $(BUILD_DIR)/.ir.sha
+	BUILD_DIR=$(BUILD_DIR) PNR="$(LAYPNR)" flow/run.sh ir
+	python3 flow/ir_summary.py $(BUILD_DIR) --radius 100 | tee $(BUILD_DIR)/ir_summary.txt
+
+synth-units:
+	@mkdir -p $(BUILD_DIR)/synth_units
+	SYN_UNITS="$$(grep -o '^  ins_[a-z_]* u_' rtl/ins.sv | awk '{print $$1}' | sort -u | tr '\n' ' ')" \
+	  $(GATESYN) tools/syn.tcl $(BUILD_DIR)/synth_units $(SYN_SDC) $(RTL_FILES) > $(BUILD_DIR)/logs/synth_units.log 2>&1
+	@grep "^=== \|cells$$" $(BUILD_DIR)/synth_units/unit_cells.txt | paste - - \
+	  | awk '$$2 == "design" {print "total", $$5, $$6; next} {print $$2, $$4, $$5}'
