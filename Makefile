@@ -18,12 +18,13 @@ SIGNOFF ?= signoff
 CONFIG := signoff/ins.toml
 BUILD_DIR ?= build/ins
 SIGNOFF_JOBS ?= 8
+CI_CHECKS ?= lock,design,bench,mutants
 
 include tools/flow.mk
 -include tools/sim.mk
 -include tools/equiv.mk
 
-.PHONY: help vectors vectors-check model-test signoff-bench mutants early floorplan-check ci signoff
+.PHONY: help vectors vectors-check model-test signoff-bench signoff-ci mutants early floorplan-check ci signoff
 
 help:
 	@sed -n '3,13p' Makefile
@@ -46,6 +47,12 @@ signoff-bench:
 
 mutants:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/mutants
+
+signoff-ci:
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out build/signoff/ci
+
+ci:
+	scripts/ci.sh
 
 early: $(BUILD_DIR)/3_place.def
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD_DIR)/3_place.def --out build/signoff/early
