@@ -168,6 +168,9 @@ and no packet is arriving. Words that arrive while a response is being sent
 are held (up to two) and sent right after it, so packet order through the
 node is kept and no word is lost while the master keeps its two-cycle gaps.
 
+A packet that arrives while the node is in reset, or whose first word arrives
+before the node has seen an idle cycle after its reset, is dropped whole.
+
 Accesses
 --------
 

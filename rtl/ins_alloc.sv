@@ -236,6 +236,6 @@ module ins_alloc
 
   // A second frame start before the queue has drained would relabel the
   // changes still queued.
-  queue_drained : assert property (@(posedge clk) event_valid |-> !queue_busy);
+  queue_drained : assert property (@(posedge clk) disable iff (!rst_n) event_valid |-> !queue_busy);
 
 endmodule

@@ -175,7 +175,7 @@ module ins_output
     .gclk    (pending_clk)
   );
 
-  pending_room : assert property (@(posedge clk) chg_valid |-> (|empty));
+  pending_room : assert property (@(posedge clk) disable iff (!rst_n) chg_valid |-> (|empty));
 
   // Flag of the leaving bin. Only one change per bin can be due at a time
   // while every frame passes here; should two be due, the start wins.

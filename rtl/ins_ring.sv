@@ -55,6 +55,8 @@ module ins_ring (
   assign ack_high = !ack_low;
 
   // input register and packet framing
+  logic        in_armed;
+  logic        in_valid;
   logic        word_valid;
   logic [15:0] word;
   logic        word_is_header;
@@ -63,15 +65,28 @@ module ins_ring (
   logic        own_write;
   logic [7:0]  own_addr;
 
+  // Ignore ring_in after a reset until an idle cycle has been seen. A packet
+  // whose header met the reset would otherwise have its data word framed as a
+  // header, so the rest of that packet is dropped instead.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_armed <= 1'b0;
+    end else if (!ring_in_valid) begin
+      in_armed <= 1'b1;
+    end
+  end
+
+  assign in_valid = ring_in_valid && in_armed;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
       word <= '0;
       word_is_header <= 1'b0;
     end else begin
-      word_valid <= ring_in_valid;
+      word_valid <= in_valid;
       word <= ring_in_data;
-      word_is_header <= ring_in_valid && !(word_valid && word_is_header);
+      word_is_header <= in_valid && !(word_valid && word_is_header);
     end
   end
 
