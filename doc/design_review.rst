@@ -23,43 +23,43 @@ finding.
      - serious
      - The floor updates every frame with the energy clipped to the hit
        threshold times the floor, starting from ``FLOOR_INIT``.
-     - ``floor`` (phases R1 load step, R1 floor from reset)
+     - ``floor`` (phase R1 D1)
    * - R2
      - A carrier at bin 100.5, 30 dB up, leaks into bins 98 to 103 and takes
        six trackers.
      - serious
      - A bin requests only as a local maximum, and the guard refuses bins near
        a tracked bin.
-     - ``acquire`` (phase R2 off-centre carrier)
+     - ``acquire`` (phase R2 R9 R10 D2 D4): a carrier midway between bins 300 and 301 gets one tracker
    * - R3
      - A one-tap notch at the bin centre cancels a carrier 25 kHz off centre
        by about 3 dB.
      - serious
      - Slow frequency trim from the amplitude's rotation, outside the loop;
        the phase steps on valid samples only.
-     - ``offcentre`` (phase R3)
+     - ``offcentre`` (phase R3), 26 dB or more required by the model's self-test
    * - R4
      - Gate simulation starts SRAMs at all ones, so every bin reads as
        tracked and the statistics as saturated.
      - serious
      - Clear sweep of the flag memory and statistics after reset and after
        BIST; every accumulator gated by valid data.
-     - ``reset_traffic`` (phase R4), sign-off gate simulation
+     - ``reset_traffic`` (phase R4 R18), sign-off gate simulation
    * - R5
      - A ring write raised before a core reset lands after the release.
      - serious
      - Core reset state synchronized into the ring node, which answers not
        accepted and drops the request; the core takes a request only after
        seeing it low; minimum reset lengths.
-     - ``reset_ring`` (phase R5), ``reset_min``
+     - ``reset_ring`` (phases R5), ``reset_min``
    * - R6
      - A BIST start in traffic breaks the macros' ``BIST_EN`` rule and feeds
        test patterns to the demapper; so does a TAP reset in mid-test.
      - serious
      - Start accepted only when disabled and flushed; collars idle around
        every ``BIST_EN`` change; a TAP reset leaves the test running.
-     - ``bist_tap`` (phases R6 refused in traffic, R6 trst_n mid-test),
-       wrapper assertion
+     - ``bist_tap`` (phases R6 memory test start during traffic, R6 trst_n
+       in mid-test), wrapper assertion
    * - R7
      - The statistics row (4804 um) is longer than a 4:1 outline at 5.5 mm2.
      - serious
@@ -75,13 +75,15 @@ finding.
      - A refused request is never retried, so a tracker freed later stays idle.
      - serious
      - A bin requests in every frame while the condition holds.
-     - ``acquire`` (phase R9 carriers beyond trackers)
+     - ``acquire``: three carriers on two trackers; when bin 2047's carrier
+       stops, bin 1300 gets the freed tracker
    * - R10
      - Flags change two symbols ahead of the bins they describe.
      - moderate
      - Trackers start and stop at frame starts; flag changes carry their
        first frame.
-     - ``acquire`` (phase R10 flags across assign and retire)
+     - ``acquire``: every bin's ``out_ingress`` against the model across
+       assignments and the retirement
    * - R11
      - A flag write lands on the word the output reads on the other port.
      - moderate
@@ -103,14 +105,14 @@ finding.
      - moderate
      - Flush frames are tagged and skip the floor, statistics, allocator and
        ``out_valid``.
-     - ``flush`` (phase R14)
+     - ``flush`` (phase R14 disable flush re-enable)
    * - R15
      - A taper change after the prefix tail was stored gives weights summing
        to 1.9; an early start leaves the FFT out of step.
      - moderate
      - Settings copied at the frame start; an early start finishes the frame
        with zeros, flags it and drops the new symbol.
-     - ``framing`` (phases R15)
+     - ``framing`` (phase R15)
    * - R16
      - In shift, ``tck`` reaches core flops 2 ns after the TAP's flops, outside
        the port skew window.
@@ -129,39 +131,44 @@ finding.
      - minor
      - Samples are discarded until reset release and the end of the sweep,
        then the block waits for a symbol start.
-     - ``reset_traffic`` (phase R18)
+     - ``reset_traffic`` (phase R4 R18)
    * - D1
      - After a quiet channel the floor rounds to 0 and stays there, so every
        later symbol is hit.
      - serious
      - The floor is clamped to ``FLOOR_MIN`` and has 12 fraction bits, so a
        clipped update always raises it from the minimum.
-     - ``floor`` (phase D1 silence then full load)
+     - ``floor`` (phase R1 D1): silence takes the floor to ``FLOOR_MIN``,
+       then hits stop within four frames of full load
    * - D2
      - Leakage bins below a strong carrier reach the persistence limit with
        the carrier's bin and take the tracker first, in bin order.
      - serious
      - Requests are collected over the frame and granted strongest first,
        with the guard applied after each grant.
-     - ``acquire`` (phase D2 strongest bin first)
+     - ``acquire`` (phase R2 R9 R10 D2 D4): bins 0 and 2047 request in the
+       same frame; the stronger, 2047, gets the tracker and the guard then
+       ignores bin 0, which comes first in bin order
    * - D3
      - The clear sweep after BIST zeroes the flag of a tracker that keeps
        running, so its bin leaves unflagged.
      - serious
      - The sweep after BIST also releases every tracker and drops pending
        requests and flag changes.
-     - ``bist`` (phase D3 BIST after lock)
+     - ``bist`` (phase D3): after the test no tracker is active and every
+       flag is 0
    * - D4
      - A flag change for bin 3 waits behind the output's read of word 0, so
        bin 3 leaves with the old flag.
      - moderate
      - Pending changes are applied to the bins as they are read, by bin and
        frame number.
-     - ``acquire`` (phase D4 flags at bins 0 and 2047)
+     - ``acquire``: bin 2047 retires in back-to-back frames with no prefix;
+       bin 0 is not changed in this run (listed as a weakness)
    * - D5
      - A ring reset during a write clears the payload while the core's
        synchronizer already holds the request.
      - moderate
      - The payload has no reset and is held until the core has seen the
        request low.
-     - ``reset_ring`` (phase D5 ring reset during write)
+     - ``reset_ring`` (phase R5 D5 ring reset during a ring write)

@@ -943,13 +943,13 @@ module ins_tb;
   function automatic string case_phase(input string name);
     case (name)
       "workload": return "peak workload";
-      "acquire": return "R2 R9 R10 tracker acquisition and ingress flags";
+      "acquire": return "R2 R9 R10 D2 D4 tracker acquisition and ingress flags";
       "offcentre": return "R3 carrier off the bin centre";
-      "floor": return "R1 load step and floor recovery";
+      "floor": return "R1 D1 load step, floor from reset, silence then full load";
       "framing": return "R15 framing settings and early starts";
       "flush": return "R14 disable flush re-enable";
       "reset_traffic": return "R4 R18 core reset in traffic";
-      "bist": return "memory test releases every tracker";
+      "bist": return "D3 memory test after lock releases every tracker";
       default: return {"case ", name};
     endcase
   endfunction
@@ -1423,7 +1423,7 @@ module ins_tb;
     for (int offset = 0; offset < 16; offset++) begin
       ring_handshake_trial(HIT_CORE, offset, 1'b0);
     end
-    phase("R5 ring reset during a ring write");
+    phase("R5 D5 ring reset during a ring write");
     for (int offset = 0; offset < 16; offset++) begin
       ring_handshake_trial(HIT_RING, offset, 1'b0);
     end
