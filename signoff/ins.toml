@@ -32,3 +32,9 @@ sdc = ["constraints/shift.sdc"]
 [[mode]]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
+
+# the chip's six centerline taps per rail, at x = (2i+1) W/12 on the strap pair
+[power]
+mode = "func"
+sources.VDD = [["TopMetal1", 449.67, 700.0], ["TopMetal1", 1383.00, 700.0], ["TopMetal1", 2316.33, 700.0], ["TopMetal1", 3249.66, 700.0], ["TopMetal1", 4182.99, 700.0], ["TopMetal1", 5116.32, 700.0]]
+sources.VSS = [["TopMetal1", 483.67, 700.0], ["TopMetal1", 1417.00, 700.0], ["TopMetal1", 2350.33, 700.0], ["TopMetal1", 3283.66, 700.0], ["TopMetal1", 4216.99, 700.0], ["TopMetal1", 5150.32, 700.0]]
