@@ -1,0 +1,67 @@
+====
+Runs
+====
+
+Each run that decided something has a short record beside this table.
+Slacks are at the slow corner (1.08 V, 125 C) with 5% derates and the
+specified uncertainty; before the clock tree the clocks are ideal. Overflow
+and router DRC count start with the first routed run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - cells
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (mm2)
+     - record
+   * - r01
+     - 03c5854
+     - synthesis, TRACKERS 6
+     - 218,091
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 5.345 (cells and macros)
+     - r01_r03_sizing.rst
+   * - r02
+     - 4def31b
+     - synthesis, TRACKERS 2
+     - 148,635
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4.488
+     - r01_r03_sizing.rst
+   * - r03
+     - cb38a93
+     - synthesis, shared statistics pipeline
+     - 129,319
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4.234
+     - r01_r03_sizing.rst
+   * - r04
+     - 6216c76
+     - placement with scan chains, 5600 x 1400 um die
+     - 144,145
+     - +0.203
+     - 0
+     - -0.57 (ideal clocks)
+     - 
+     - 
+     - 2.27 cells, 7.84 die
+     - r04_first_placement.rst
