@@ -31,6 +31,8 @@ module ins_fft
   // gated clocks
   logic [PAIRS:0] pair_clk;
   logic           delay_clk;
+  logic           pair_enable;
+  logic           delay_enable;
   logic           issued;
   logic           arrive;
 
@@ -65,13 +67,20 @@ module ins_fft
   logic [PAIRS-1:0]  twiddle_clamp;
   logic [STAGES-1:0] clamp;
 
+  // Keep every gate open while reset is asserted, so the flops behind them
+  // see clock edges in reset and reach their reset values even when rst_n
+  // never falls (a start with rst_n already low). rst_n is a clk-domain flop
+  // output, so it is a clean gate enable.
+  assign pair_enable = w_tick || !rst_n;
+  assign delay_enable = w_tick || arrive || !rst_n;
+
   // clock gates: one per stage pair and one for the last stage and output,
   // all enabled by the tick, and one for the SRAM read-ahead, which also
   // needs a clock when a read word arrives between ticks
   for (genvar g = 0; g <= PAIRS; g++) begin : g_pair_gate
     ins_clock_gate u_gate (
       .clk     (clk),
-      .enable  (w_tick),
+      .enable  (pair_enable),
       .test_en (test_en),
       .gclk    (pair_clk[g])
     );
@@ -79,7 +88,7 @@ module ins_fft
 
   ins_clock_gate u_delay_gate (
     .clk     (clk),
-    .enable  (w_tick || arrive),
+    .enable  (delay_enable),
     .test_en (test_en),
     .gclk    (delay_clk)
   );
