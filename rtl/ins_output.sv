@@ -166,7 +166,9 @@ module ins_output
     end
   end
 
-  assign pending_enable = chg_valid | clear | (|due);
+  // open during reset, so the gated flops take their reset even without a
+  // falling reset edge
+  assign pending_enable = chg_valid | clear | (|due) | !rst_n;
 
   ins_clock_gate u_clock_gate (
     .clk     (clk),

@@ -103,7 +103,9 @@ module ins_stats_bank
   );
 
   // clock gate
-  assign gate_enable = wb_load | pending | sweep;
+  // open during reset, so the gated flops take their reset even without a
+  // falling reset edge
+  assign gate_enable = wb_load | pending | sweep | !rst_n;
 
   ins_clock_gate u_clock_gate (
     .clk     (clk),

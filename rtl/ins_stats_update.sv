@@ -473,7 +473,9 @@ module ins_stats_update
   end
 
   // clock gate
-  assign gate_enable = in_valid | valid1 | valid2 | valid3 | valid4 | valid5 | valid6 | valid7 | valid8 | write7 | write8 | (|wb_load);
+  // open during reset, so the gated flops take their reset even without a
+  // falling reset edge
+  assign gate_enable = in_valid | valid1 | valid2 | valid3 | valid4 | valid5 | valid6 | valid7 | valid8 | write7 | write8 | (|wb_load) | !rst_n;
 
   ins_clock_gate u_clock_gate (
     .clk     (clk),

@@ -239,7 +239,9 @@ module ins_symbuf
   end
 
   // clock gate
-  assign gate_enable = f_tick | d_valid | write_valid | read_valid[0] | read_valid[1] | b_valid;
+  // open during reset, so the gated flops take their reset even without a
+  // falling reset edge
+  assign gate_enable = f_tick | d_valid | write_valid | read_valid[0] | read_valid[1] | b_valid | !rst_n;
 
   ins_clock_gate u_clock_gate (
     .clk     (clk),
