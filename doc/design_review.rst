@@ -75,8 +75,9 @@ finding.
      - A refused request is never retried, so a tracker freed later stays idle.
      - serious
      - A bin requests in every frame while the condition holds.
-     - ``acquire``: three carriers on two trackers; when bin 2047's carrier
-       stops, bin 1300 gets the freed tracker
+     - ``acquire``: four carriers on two trackers; when bin 2047's carrier
+       stops and its tracker retires, bin 0 gets the freed tracker and bin
+       1300 stays refused
    * - R10
      - Flags change two symbols ahead of the bins they describe.
      - moderate
@@ -163,8 +164,8 @@ finding.
      - moderate
      - Pending changes are applied to the bins as they are read, by bin and
        frame number.
-     - ``acquire``: bin 2047 retires in back-to-back frames with no prefix;
-       bin 0 is not changed in this run (listed as a weakness)
+     - ``acquire``: bin 2047's flag falls in frame 9 and bin 0's rises in
+       frame 10, back to back with no prefix
    * - D5
      - A ring reset during a write clears the payload while the core's
        synchronizer already holds the request.

@@ -185,7 +185,7 @@ def acquire(trackers):
     top = source.add_carrier(2047, 1000.0)
     others = [source.add_carrier(position, 1000.0)
               for position in [700, 900, 1100, 1500, 1700, 1800][:trackers - 2]]
-    source.add_carrier(1300, 600.0)
+    source.add_carrier(1300, 400.0)
     source.add_carrier(0, 500.0)
     stopping = [top] + others[-1:]
     stim = Stim()
