@@ -211,11 +211,7 @@ module ins_ring (
 
   // The master's two idle cycles between packets always free the refusal
   // slot before the next request for this node can be refused.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
-      assert (!(refuse && refusal_valid && !send_refusal));
-    end
-  end
+  refusal_room : assert property (@(posedge clk) disable iff (!rst_n) !(refuse && refusal_valid && !send_refusal));
 
   // response insertion and hold buffer
   logic [1:0]  hold_count;

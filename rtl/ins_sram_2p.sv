@@ -199,11 +199,7 @@ module ins_sram_2p
   assign addr_a = bist_en ? bist_addr : wr_addr;
   assign addr_b = bist_en ? bist_addr : rd_addr;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
-      assert (!(wr_en && rd_en && wr_addr == rd_addr));
-      assert (!(write_a && read_b && addr_a == addr_b));
-    end
-  end
+  port_request_apart : assert property (@(posedge clk) disable iff (!rst_n) !(wr_en && rd_en && wr_addr == rd_addr));
+  port_pins_apart : assert property (@(posedge clk) disable iff (!rst_n) !(write_a && read_b && addr_a == addr_b));
 
 endmodule
