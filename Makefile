@@ -7,6 +7,7 @@
 #   make place        synthesis, floorplan, scan flop swap and placement
 #   make early        sign-off's constraint check on the placed design, every mode
 #   make equiv        equivalence of the synthesized netlist with the RTL
+#   make gate-checks  scan shift, memory test and four-state checks on the netlist
 #   make ci           everything that continuous integration runs
 #   make signoff      the whole sign-off run on the final layout
 #
@@ -23,11 +24,12 @@ CI_CHECKS ?= lock,design,bench,mutants
 include tools/flow.mk
 -include tools/sim.mk
 -include tools/equiv.mk
+-include tools/gate.mk
 
 .PHONY: help vectors vectors-check model-test signoff-bench signoff-ci mutants early floorplan-check ci signoff
 
 help:
-	@sed -n '3,13p' Makefile
+	@sed -n '3,14p' Makefile
 
 vectors:
 	$(PYTHON) model/gen_cases.py
