@@ -179,7 +179,8 @@ def workload(trackers):
 def acquire(trackers):
     """Allocation: one tracker for a carrier between two bins, a refused
     carrier that takes a freed tracker, and flag changes at bins 0 and 2047
-    in back-to-back frames with no prefix."""
+    in back-to-back frames with no prefix. Then a longer trim interval and a
+    residual that clamps."""
     source = Source(202)
     source.add_carrier(300.5, 1400.0)
     top = source.add_carrier(2047, 1000.0)
@@ -197,6 +198,17 @@ def acquire(trackers):
             for carrier in stopping:
                 carrier["on"] = False
         stim.send(source.symbol(0), rate=1.0)
+
+    # trims every 256 samples, so the high bits of the sample count matter
+    stim.write(m.TRIM_INTERVAL, 8)
+    for _ in range(2):
+        stim.send(source.symbol(0), rate=1.0)
+
+    # full-scale negative I while the trackers rebuild their carriers, so
+    # the residual clamps at -32768
+    symbol = source.symbol(0)
+    stim.send([(-32768, imag) for _, imag in symbol], rate=1.0)
+    stim.send(source.symbol(0), rate=1.0)
     stim.stop(COUNTERS)
     stim.simple(m.END)
     return stim
@@ -248,7 +260,8 @@ def floor(trackers):
 def framing(trackers):
     """Mid-symbol writes of the framing settings, an early and a doubled
     symbol start, the longest prefix, no prefix and a taper longer than the
-    prefix."""
+    prefix. Then a start ignored inside a long fill, FFT clamps seen in the
+    bins and in FFT_SAT, and hit frames under two HIT_THR values."""
     source = Source(505)
     stim = Stim()
     stim.start([(m.CP_LEN, 64), (m.TAPER, 1)]
@@ -263,8 +276,10 @@ def framing(trackers):
     symbol = source.symbol(640)
     stim.send(symbol[:300])
     stim.write(m.FFT_SCALE, 0x3FF)
+    stim.write(m.TAPER, 1)
     stim.send(symbol[300:1900], start=False)
     stim.write(m.CP_LEN, 0)
+    stim.write(m.TAPER, 3)
     stim.send(symbol[1900:], start=False)
 
     symbol = source.symbol(0)
@@ -290,9 +305,57 @@ def framing(trackers):
     stim.send(symbol[500:], start=False)
     stim.send(source.symbol(16))
     stim.check(m.FRAME_ERRORS)
+
+    # early start after 500 window samples, so the fill lasts 1548 cycles and
+    # the start 1100 cycles into it is ignored
+    symbol = source.symbol(16)
+    stim.send(symbol[:16 + 500], rate=1.0)
+    stim.send(source.symbol(16)[:1600], rate=1.0, starts=(0, 1100))
+    stim.send(source.symbol(16), rate=1.0)
+    stim.check(m.FRAME_ERRORS)
+    stim.stop(COUNTERS)
+
+    # twiddle product clamps after stage 5 with no butterfly clamp there
+    stim.start([(m.CP_LEN, 0), (m.TAPER, 0), (m.FFT_SCALE, 0x7C0), (m.HIT_THR, 0x5D)])
+    stim.send(twiddle_clamp_frame(), rate=1.0)
+    stim.write(m.FFT_SCALE, 0x7FF)
+    stim.send(source.symbol(0, burst=(1200, 400, 11000.0)), rate=1.0)
+    stim.send(source.symbol(0), rate=1.0)
+    stim.stop(COUNTERS)
+
+    # stage 0 clamps negative in its sums and differences. Only the last two
+    # stages halve, because more halving would round the clamped value away.
+    stim.start([(m.FFT_SCALE, 0x600), (m.HIT_THR, 0x2B)])
+    stim.send(stage0_clamp_frame(), rate=1.0)
+    stim.write(m.FFT_SCALE, 0x7FF)
+    stim.send(source.symbol(0, burst=(900, 400, 11000.0)), rate=1.0)
+    stim.send(source.symbol(0), rate=1.0)
     stim.stop(COUNTERS)
     stim.simple(m.END)
     return stim
+
+
+def stage0_clamp_frame():
+    """Pairs of loud samples 1024 apart whose stage 0 sum or difference is
+    -40000, each in I or Q alone, so that no later stage clamps."""
+    samples = [(0, 0)] * m.POINTS
+    pairs = [((-20000, 0), (-20000, 0)), ((0, -20000), (0, 20000)),
+             ((-20000, 0), (20000, 0)), ((0, -20000), (0, -20000))]
+    for n, (first, second) in enumerate(pairs):
+        samples[n] = first
+        samples[1024 + n] = second
+    return samples
+
+
+def twiddle_clamp_frame():
+    """A tone on every 32nd sample from sample 8. With stages 0 to 5 at full
+    width it builds up to a word of magnitude about 33000 in stage 5, which
+    only the twiddle product after that stage clamps."""
+    samples = [(0, 0)] * m.POINTS
+    for n in range(64):
+        angle = 2 * np.pi * n * 57 / 64
+        samples[8 + 32 * n] = (int(round(520 * np.cos(angle))), int(round(520 * np.sin(angle))))
+    return samples
 
 
 def flush(trackers):

@@ -1417,7 +1417,54 @@ module ins_tb;
     wait_sweep_done();
   endtask
 
+  // A ring reset, then one packet for the next node whose header arrives at
+  // the given ring_clk edge after the release. The reset synchronizer holds
+  // the node in reset for two edges, and the node then needs one idle edge,
+  // so only a header from the fourth edge on is forwarded.
+  task automatic ring_reset_packet_trial(input int header_edge);
+    logic [15:0] header;
+    logic [15:0] data;
+    bit passed;
+    header = {KIND_WRITE, 6'd1, 8'(8'h40 + header_edge)};
+    data = 16'h6C00 + 16'(header_edge);
+    passed = header_edge >= 4;
+    while (ring_busy) begin
+      @(negedge ring_clk);
+    end
+    ring_busy = 1'b1;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    ring_reset_seen();
+    repeat (3) begin
+      @(negedge ring_clk);
+    end
+    ring_rst_n = 1'b1;
+    ring_release_count = ring_count;
+    while (ring_count - ring_release_count < header_edge - 1) begin
+      @(negedge ring_clk);
+    end
+    ring_in_valid = 1'b1;
+    ring_in_data = header;
+    if (passed) begin
+      forward_packet.push_back({forwarded_header(header), data});
+      forward_sent.push_back(ring_count);
+      forward_exact.push_back(1'b1);
+    end
+    @(negedge ring_clk);
+    ring_in_data = data;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = 16'($urandom);
+    ring_last_word = ring_count - 1;
+    ring_busy = 1'b0;
+    repeat (8) begin
+      @(negedge ring_clk);
+    end
+    ring_drain();
+  endtask
+
   task automatic run_reset_ring();
+    logic [15:0] value;
     phase("R5 core reset during a ring write");
     wait_sweep_done();
     for (int offset = 0; offset < 16; offset++) begin
@@ -1426,6 +1473,15 @@ module ins_tb;
     phase("R5 D5 ring reset during a ring write");
     for (int offset = 0; offset < 16; offset++) begin
       ring_handshake_trial(HIT_RING, offset, 1'b0);
+    end
+
+    phase("D5 packets in the first cycles after a ring reset");
+    for (int header_edge = 1; header_edge <= 6; header_edge++) begin
+      ring_reset_packet_trial(header_edge);
+    end
+    reg_access_retry(1'b0, REG_ID, 16'h0000, value);
+    if (value !== BLOCK_ID) begin
+      fail($sformatf("ID reads %04h after the ring resets", value));
     end
   endtask
 
@@ -1520,6 +1576,27 @@ module ins_tb;
     if (status[MBIST_REFUSED] !== 1'b1 || status[MBIST_RUNNING] !== 1'b1) begin
       fail($sformatf("second start gives MBIST_STATUS %06h", status));
     end
+
+    // The sample port stays closed until the test and its clear sweep end.
+    phase("R6 enable and symbol starts while a memory test runs");
+    reg_write(REG_CTRL, 16'h0001);
+    reg_read(REG_STATUS, value);
+    if (value[STATUS_ACCEPTING] !== 1'b0 || value[STATUS_BIST_RUNNING] !== 1'b1) begin
+      fail($sformatf("STATUS %04h after an enable during the memory test", value));
+    end
+    for (int n = 0; n < 600; n++) begin
+      @(negedge clk);
+      in_valid = 1'b1;
+      in_sym_start = n % 200 == 0;
+      in_i = 16'($urandom);
+      in_q = 16'($urandom);
+    end
+    hold_input();
+    reg_read(REG_STATUS, value);
+    if (value[STATUS_ACCEPTING] !== 1'b0) begin
+      fail($sformatf("STATUS %04h while symbols arrive during the memory test", value));
+    end
+
     mbist_wait_done(status);
     mbist_check_pass(status);
     reg_read(REG_STATUS, value);
@@ -1528,6 +1605,9 @@ module ins_tb;
       fail($sformatf("STATUS %04h after the memory test", value));
     end
     wait_sweep_done();
+    wait_accepting();
+    send_frames(1, 0, 1);
+    stop_traffic_and_flush();
     wait_idle();
     mbist_status(status);
     if (status[MBIST_DONE] !== 1'b1 || status[18:0] !== 19'd0) begin
