@@ -1,0 +1,43 @@
+==========================
+r06: mutants and coverage
+==========================
+
+The sign-off tool's mutant check draws 30 mutants over all modules and 20
+more in control logic, and the bench must catch 85% and 70% of them.
+Coverage is measured on the same twelve bench runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - all modules
+     - control logic
+     - note
+   * - 561984a
+     - 19 of 30 (63%)
+     - 14 of 20
+     - 3 more proved equivalent and replaced
+   * - d34b656
+     - 26 of 30 (87%)
+     - 16 of 20 (80%)
+     - new bench phases, no design change
+
+Survivors and the tests that now catch them
+  An early start after fewer than 1024 window samples (the fill length's top
+  bit), a frame whose stage-5 twiddle product alone clamps (read back in
+  ``FFT_SAT``), a burst near an odd ``HIT_THR`` (each bit of the serial
+  threshold product), a negative clamp in FFT stage 0, a residual clamp in
+  the canceller, packets in each of the first six ring cycles after a ring
+  reset, and symbol starts while a memory test runs with ``CTRL.enable`` set.
+
+Still surviving
+  * Bank 3's collar releasing the functional enables one cycle early after a
+    memory test: the block is disabled then and the clear sweep starts
+    several cycles later, so no access uses that cycle.
+  * Bank 3's ``u_mv`` read enable stuck on: in the macro model it only puts
+    written data on the output, which the statistics never read.
+  * ``REFUSED_COUNT`` saturation: about 64,500 refusals, some 4,000 frames.
+  * ``STATUS`` bit 5 missing bank 0's ``u_pp`` fail bit: the bench cannot
+    make a macro fail.
+
+Coverage on fbbda5d: 99.0% of lines and 98.7% of branches (bar 90%).
