@@ -9,6 +9,10 @@ synth = "build/ins/1_synth.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
+# the main deck only, as a release of over 10,000 cells runs it
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
