@@ -3,9 +3,10 @@ design = "design.json"
 
 [vars]
 layout = "build/ins/6_final"
+synth = "build/ins/1_synth.v"
 
 [files]
-synth = "build/ins/1_synth.v"
+synth = "$synth"
 def = "$layout.def"
 gds = "$layout.gds"
 
@@ -46,6 +47,12 @@ mode = "func"
 workload = "test=workload"
 from_ns = "peak_from_ns"
 to_ns = "peak_to_ns"
+# every macro accessed each cycle at the peak (doc/power.rst)
+macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 10.18
+macro_mw.RM_IHPSG13_2P_256x32_c2_bm_bist = 7.73
+macro_mw.RM_IHPSG13_2P_256x16_c2_bm_bist = 4.24
+macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 10.40
+macro_mw.RM_IHPSG13_1P_512x32_c2_bm_bist = 5.50
 sources.VDD = [["TopMetal1", 449.67, 700.0], ["TopMetal1", 1383.00, 700.0], ["TopMetal1", 2316.33, 700.0], ["TopMetal1", 3249.66, 700.0], ["TopMetal1", 4182.99, 700.0], ["TopMetal1", 5116.32, 700.0]]
 sources.VSS = [["TopMetal1", 483.67, 700.0], ["TopMetal1", 1417.00, 700.0], ["TopMetal1", 2350.33, 700.0], ["TopMetal1", 3283.66, 700.0], ["TopMetal1", 4216.99, 700.0], ["TopMetal1", 5150.32, 700.0]]
 
