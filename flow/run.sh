@@ -3,10 +3,18 @@
 set -e
 stage=$1
 : "${BUILD_DIR:=build/ins}"
-: "${PNR:?PNR must name the layout tool}"
 export BUILD_DIR
 mkdir -p "$BUILD_DIR/logs"
-$PNR "flow/$stage.tcl" > "$BUILD_DIR/logs/$stage.log" 2>&1 || {
+
+# The GDS merge runs in KLayout's Python, every other stage in the layout tool
+if [ "$stage" = gds ]; then
+  set -- "${PYTHON:-python3}" flow/gds.py
+else
+  : "${PNR:?PNR must name the layout tool}"
+  set -- $PNR "flow/$stage.tcl"
+fi
+
+"$@" > "$BUILD_DIR/logs/$stage.log" 2>&1 || {
   tail -20 "$BUILD_DIR/logs/$stage.log"
   exit 1
 }

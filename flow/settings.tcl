@@ -18,6 +18,7 @@ set sram_names {
   RM_IHPSG13_1P_512x32_c2_bm_bist
 }
 set sdc_file constraints/func.sdc
+set shift_sdc_file constraints/shift.sdc
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
 
 # Floorplan. 5600 x 1400 um leaves 4.6 mm2 of core beside the macros and
@@ -104,6 +105,57 @@ set scan_chains 16
 # Placement
 set place_density 0.60
 set place_seed 1
+
+# Timing corners. Repairs look at both, setup binding at the slow one and
+# hold mostly at the fast one.
+set corners {slow fast}
+set cell_lib_fast $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set sram_corner_slow slow_1p08V_125C
+set sram_corner_fast fast_1p32V_m55C
+
+# Spare cells, one group in every tile of spare_pitch that holds logic, so
+# that every cell has a group within spare_reach. Each group is a list of
+# {master count}, about 250 um2 with its ties.
+set spare_pitch 180.0
+set spare_group {
+  {sg13g2_dfrbpq_1 2}
+  {sg13g2_nand2_2 2}
+  {sg13g2_nor2_2 2}
+  {sg13g2_inv_4 1}
+  {sg13g2_buf_4 1}
+  {sg13g2_mux2_2 1}
+  {sg13g2_a21oi_2 1}
+  {sg13g2_o21ai_1 1}
+  {sg13g2_xor2_1 1}
+}
+set spare_tie_fanout 8
+set spare_reach 200.0
+
+# Clock tree. Clusters of 8 keep the leaves within the library's fanout
+# limit. Hold is repaired to 0.1 ns everywhere, because the SRAM inputs lost
+# up to that much from the tree to the routed layout.
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set cts_useful_skew 0.1
+set sram_capture_buffer sg13g2_buf_2
+set hold_margin 0.1
+
+# Routing. Metal2 and Metal3 carry most of the pin access, so they give up
+# the most capacity in global routing, which keeps detailed routing short.
+# Metal4 keeps nearly all of its own for the nets that cross between the
+# bands through the 40 um channels of row M, which overflowed at 0.15.
+set route_layers Metal2-Metal5
+set route_adjustments {Metal2 0.45 Metal3 0.4 Metal4 0.05 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+# Decap takes every gap of four sites or more, and fill cells the rest
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO scripts on the routed layout, in order
+set eco_edits {}
 
 # Local overrides for trial runs
 if {[info exists ::env(FLOW_SETTINGS)]} {

@@ -65,3 +65,14 @@ and router DRC count start with the first routed run.
      - 
      - 2.27 cells, 7.84 die
      - r04_first_placement.rst
+   * - r05
+     - 178e88d
+     - clock trees, spares, routing, fill and GDS
+     - 155,091
+     - +0.056
+     - 0
+     - +0.111 (fast, extracted)
+     - 0
+     - 0
+     - 2.41 cells, 7.84 die
+     - r05_first_route.rst
