@@ -15,6 +15,10 @@ FLOORPLAN_INPUTS := $(BUILD_DIR)/1_synth.v $(SDC_FILES) flow/settings.tcl flow/l
 PLACE_INPUTS := $(BUILD_DIR)/2_floorplan.def $(SDC_FILES) flow/settings.tcl flow/rc.tcl flow/place.tcl flow/scan_stitch.tcl \
   scripts/check_floorplan.py
 IR_INPUTS := $(BUILD_DIR)/3_place.def flow/settings.tcl flow/ir.tcl flow/ir_summary.py
+CTS_INPUTS := $(BUILD_DIR)/3_place.def $(SDC_FILES) flow/settings.tcl flow/rc.tcl flow/cts.tcl
+ROUTE_INPUTS := $(BUILD_DIR)/4_cts.def $(SDC_FILES) flow/settings.tcl flow/rc.tcl flow/route.tcl flow/finish.tcl
+ECO_INPUTS := $(BUILD_DIR)/5_route.def $(SDC_FILES) flow/settings.tcl flow/rc.tcl flow/eco.tcl
+GDS_INPUTS := $(BUILD_DIR)/6_final.def flow/gds.py
 
 # A stage runs again only when the content of one of its inputs changes. Its
 # .sha file holds their checksums and is rewritten only when they differ.
@@ -24,13 +28,17 @@ define checksums
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan place ir synth-units FORCE
+.PHONY: synth floorplan place ir cts route eco gds synth-units FORCE
 FORCE:
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.def
 place: $(BUILD_DIR)/3_place.def
 ir: $(BUILD_DIR)/ir_VDD.voltage.csv
+cts: $(BUILD_DIR)/4_cts.def
+route: $(BUILD_DIR)/5_route.def
+eco: $(BUILD_DIR)/6_final.def
+gds: $(BUILD_DIR)/6_final.gds
 
 $(BUILD_DIR)/.synth.sha: FORCE
 	$(call checksums,$(SYN_INPUTS))
@@ -40,6 +48,14 @@ $(BUILD_DIR)/.place.sha: $(BUILD_DIR)/2_floorplan.def FORCE
 	$(call checksums,$(PLACE_INPUTS))
 $(BUILD_DIR)/.ir.sha: $(BUILD_DIR)/3_place.def FORCE
 	$(call checksums,$(IR_INPUTS))
+$(BUILD_DIR)/.cts.sha: $(BUILD_DIR)/3_place.def FORCE
+	$(call checksums,$(CTS_INPUTS))
+$(BUILD_DIR)/.route.sha: $(BUILD_DIR)/4_cts.def FORCE
+	$(call checksums,$(ROUTE_INPUTS))
+$(BUILD_DIR)/.eco.sha: $(BUILD_DIR)/5_route.def FORCE
+	$(call checksums,$(ECO_INPUTS))
+$(BUILD_DIR)/.gds.sha: $(BUILD_DIR)/6_final.def FORCE
+	$(call checksums,$(GDS_INPUTS))
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/.synth.sha
 	@mkdir -p $(BUILD_DIR)/synth $(BUILD_DIR)/logs
@@ -58,6 +74,18 @@ $(BUILD_DIR)/3_place.def: $(BUILD_DIR)/.place.sha
 $(BUILD_DIR)/ir_VDD.voltage.csv: $(BUILD_DIR)/.ir.sha
 	BUILD_DIR=$(BUILD_DIR) PNR="$(LAYPNR)" flow/run.sh ir
 	python3 flow/ir_summary.py $(BUILD_DIR) --radius 100 | tee $(BUILD_DIR)/ir_summary.txt
+
+$(BUILD_DIR)/4_cts.def: $(BUILD_DIR)/.cts.sha
+	BUILD_DIR=$(BUILD_DIR) PNR="$(LAYPNR)" flow/run.sh cts
+
+$(BUILD_DIR)/5_route.def: $(BUILD_DIR)/.route.sha
+	BUILD_DIR=$(BUILD_DIR) PNR="$(LAYPNR)" flow/run.sh route
+
+$(BUILD_DIR)/6_final.def: $(BUILD_DIR)/.eco.sha
+	BUILD_DIR=$(BUILD_DIR) PNR="$(LAYPNR)" flow/run.sh eco
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/.gds.sha
+	BUILD_DIR=$(BUILD_DIR) flow/run.sh gds
 
 synth-units:
 	@mkdir -p $(BUILD_DIR)/synth_units
