@@ -9,6 +9,8 @@
 #   make equiv        equivalence of the synthesized netlist with the RTL
 #   make gate-checks  scan shift, memory test and four-state checks on the netlist
 #   make ci           everything that continuous integration runs
+#   make gds          clock trees, routing, ECO stage, merged and filled GDS
+#   make signoff-layout  the sign-off tool's layout and timing checks, routed
 #   make signoff      the whole sign-off run on the final layout
 #
 # Tool-specific commands live in tools/ (see tools/README.rst).
@@ -19,17 +21,18 @@ SIGNOFF ?= signoff
 CONFIG := signoff/ins.toml
 BUILD_DIR ?= build/ins
 SIGNOFF_JOBS ?= 8
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,mutants,coverage
+LAYOUT_CHECKS ?= placement,macros,grid,routing,antenna,parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions
 
 include tools/flow.mk
 -include tools/sim.mk
 -include tools/equiv.mk
 -include tools/gate.mk
 
-.PHONY: help vectors vectors-check model-test signoff-bench signoff-ci mutants early floorplan-check ci signoff
+.PHONY: help vectors vectors-check model-test signoff-bench signoff-ci signoff-layout gate-checks-final mutants early floorplan-check ci signoff
 
 help:
-	@sed -n '3,14p' Makefile
+	@sed -n '3,16p' Makefile
 
 vectors:
 	$(PYTHON) model/gen_cases.py
@@ -52,6 +55,12 @@ mutants:
 
 signoff-ci:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out build/signoff/ci
+
+signoff-layout: $(BUILD_DIR)/6_final.def
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only $(LAYOUT_CHECKS) --out build/signoff/layout
+
+gate-checks-final: $(BUILD_DIR)/6_final.def
+	$(MAKE) gate-checks NETLIST=$(BUILD_DIR)/6_final.v
 
 ci:
 	scripts/ci.sh
