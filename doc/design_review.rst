@@ -99,7 +99,8 @@ finding.
      - ``tdo`` launched on the falling edge misses a 25 ns output budget.
      - moderate
      - ``tdo`` launched on the rising edge; the chip's TAP retimes it.
-     - sign-off timing of ``tdo`` in every mode (after routing)
+     - sign-off timing of ``tdo`` in every mode: met in func, shift and
+       bist at every corner (r07)
    * - R14
      - Flush samples update the floor and statistics and leave a spurious
        symbol.
@@ -120,7 +121,8 @@ finding.
      - moderate
      - ``scan_in`` and ``scan_out`` retimed on the TAP's branch with a lockup
        latch.
-     - sign-off clock checks in ``shift`` (after routing)
+     - sign-off clock checks in ``shift``: port skew items pass, port skew
+       0.113 ns (r07); scan shift simulation through all 16 chains passes
    * - R17
      - ``bist`` mode had no ``ring_clk``; functional ports had no clock in
        ``shift``.

@@ -76,3 +76,14 @@ and router DRC count start with the first routed run.
      - 0
      - 2.41 cells, 7.84 die
      - r05_first_route.rst
+   * - r07
+     - a78a72b
+     - sign-off run on the routed layout (stopped at 37 min)
+     - 155,091
+     - +0.118
+     - 0
+     - +0.112
+     - 0
+     - 0
+     - 2.44 cells, 7.84 die
+     - r07_first_signoff.rst
