@@ -29,7 +29,7 @@ include tools/flow.mk
 -include tools/equiv.mk
 -include tools/gate.mk
 
-.PHONY: help vectors vectors-check model-test signoff-bench signoff-ci signoff-layout gate-checks-final mutants early floorplan-check ci signoff
+.PHONY: help vectors vectors-check model-test signoff-bench signoff-ci signoff-layout gate-checks-final mutants early floorplan-check final-check ci signoff
 
 help:
 	@sed -n '3,16p' Makefile
@@ -70,6 +70,9 @@ early: $(BUILD_DIR)/3_place.def
 
 floorplan-check: $(BUILD_DIR)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py $(BUILD_DIR)/3_place.def
+
+final-check: $(BUILD_DIR)/6_final.def
+	$(PYTHON) scripts/check_final.py $(BUILD_DIR)/6_final.def
 
 signoff:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS)

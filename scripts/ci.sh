@@ -5,7 +5,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-steps=(model-test vectors-check signoff-ci place floorplan-check early eco signoff-layout equiv-final gate-checks-final)
+steps=(model-test vectors-check signoff-ci place floorplan-check early eco final-check signoff-layout equiv-final gate-checks-final)
 passed=0
 failed=0
 failures=()
