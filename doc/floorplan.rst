@@ -50,6 +50,13 @@ two trackers (148,635 cells) filled it to 55%. The first guess of 5200 x 1300
 um would leave about 3.5 mm2, 65% full before the clock tree and the hold
 buffers that the SRAM inputs need, with Metal5 partly taken by the grid.
 
+At the routed layout (r05) the standard cells as placed, with scan, clock
+gates, hold buffers and spares but without decap and fill, cover 2.44 mm2,
+and with the 2.32 mm2 of macros they fill 62.0% of the 7.68 mm2 core. That
+is the plan's 62% rule, so the 5600 x 1400 um outline (4:1) is kept at RTL
+freeze. The smallest width that holds the longest macro row (4165 um) with
+its halos and the west column is about 4.9 mm, below the outline's.
+
 Row M splits the 745 um between rows N and S into band A (400 um) and band B
 (345 um), in the ratio of the cell area that the first placement put into
 each band (1.04 and 0.88 mm2).
