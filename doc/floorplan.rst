@@ -54,8 +54,9 @@ At the routed layout (r05) the standard cells as placed, with scan, clock
 gates, hold buffers and spares but without decap and fill, cover 2.44 mm2,
 and with the 2.32 mm2 of macros they fill 62.0% of the 7.68 mm2 core. That
 is the plan's 62% rule, so the 5600 x 1400 um outline (4:1) is kept at RTL
-freeze. The smallest width that holds the longest macro row (4165 um) with
-its halos and the west column is about 4.9 mm, below the outline's.
+freeze. In that layout the macro rows span x = 644 to about 5010 um, so
+the west column is 644 um wide and the east end keeps about 590 um for the
+turn from band A into band B.
 
 Row M splits the 745 um between rows N and S into band A (400 um) and band B
 (345 um), in the ratio of the cell area that the first placement put into
