@@ -74,5 +74,7 @@ floorplan-check: $(BUILD_DIR)/3_place.def
 final-check: $(BUILD_DIR)/6_final.def
 	$(PYTHON) scripts/check_final.py $(BUILD_DIR)/6_final.def
 
-signoff:
+# the sign-off tool on the rebuilt layout, then the project's own checks
+signoff: $(BUILD_DIR)/6_final.gds
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS)
+	$(MAKE) floorplan-check final-check gate-checks-final
