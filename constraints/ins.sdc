@@ -64,9 +64,12 @@ if {$ins_mode eq "bist"} {
   set_case_analysis 1 $collar_bist_enables
 }
 
-# Port drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk ring_clk tck rst_n ring_rst_n trst_n}]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {in_* ring_in_* tms tdi scan_en scan_mode scan_in[*]}]
+# Port drivers and loads. The block's timing model is written without the
+# drivers, because it would count their delay into every arc from a port.
+if {![info exists ::ins_timing_model]} {
+  set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk ring_clk tck rst_n ring_rst_n trst_n}]
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {in_* ring_in_* tms tdi scan_en scan_mode scan_in[*]}]
+}
 set_load 0.020 [all_outputs]
 
 source /opt/signoff/sdc.tcl

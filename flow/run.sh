@@ -14,8 +14,10 @@ else
   set -- $PNR "flow/$stage.tcl"
 fi
 
-"$@" > "$BUILD_DIR/logs/$stage.log" 2>&1 || {
-  tail -20 "$BUILD_DIR/logs/$stage.log"
+# A stage that runs once per corner or mode names its own log
+log="$BUILD_DIR/logs/${STAGE_LOG:-$stage}.log"
+"$@" > "$log" 2>&1 || {
+  tail -20 "$log"
   exit 1
 }
-tail -5 "$BUILD_DIR/logs/$stage.log"
+tail -5 "$log"

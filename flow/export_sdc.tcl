@@ -1,0 +1,16 @@
+# Constraints of one mode (VIEW_MODE = func, shift or bist) on the final
+# layout, written out with the port budgets resolved against its clock trees
+source flow/settings.tcl
+set mode $::env(VIEW_MODE)
+
+read_db $build_dir/6_final.odb
+read_liberty $cell_lib
+foreach name $sram_names {
+  read_liberty $kit_dir/sg13g2_sram/lib/${name}_slow_1p08V_125C.lib
+}
+read_spef $build_dir/views/$design.spef
+
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+write_sdc $build_dir/views/${design}_$mode.sdc
