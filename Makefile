@@ -11,6 +11,8 @@
 #   make ci           everything that continuous integration runs
 #   make gds          clock trees, routing, ECO stage, merged and filled GDS
 #   make signoff-layout  the sign-off tool's layout and timing checks, routed
+#   make views        hand-off views of the final layout (tools/flow.mk)
+#   make views-update copy the LEF and Liberty views into views/
 #   make signoff      the whole sign-off run on the final layout
 #
 # Tool-specific commands live in tools/ (see tools/README.rst).
@@ -29,10 +31,10 @@ include tools/flow.mk
 -include tools/equiv.mk
 -include tools/gate.mk
 
-.PHONY: help vectors vectors-check model-test signoff-bench signoff-ci signoff-layout gate-checks-final mutants early floorplan-check final-check ci signoff
+.PHONY: views-update help vectors vectors-check model-test signoff-bench signoff-ci signoff-layout gate-checks-final mutants early floorplan-check final-check ci signoff
 
 help:
-	@sed -n '3,16p' Makefile
+	@sed -n '3,18p' Makefile
 
 vectors:
 	$(PYTHON) model/gen_cases.py
@@ -74,7 +76,11 @@ floorplan-check: $(BUILD_DIR)/3_place.def
 final-check: $(BUILD_DIR)/6_final.def
 	$(PYTHON) scripts/check_final.py $(BUILD_DIR)/6_final.def
 
+# the committed LEF and Liberty views, which sign-off compares with new ones
+views-update: views
+	cp $(VIEW_DIR)/ins.lef $(foreach c,$(VIEW_CORNERS),$(VIEW_DIR)/ins_$(c).lib) views/
+
 # the sign-off tool on the rebuilt layout, then the project's own checks
-signoff: $(BUILD_DIR)/6_final.gds
+signoff: $(BUILD_DIR)/6_final.gds views
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS)
 	$(MAKE) floorplan-check final-check gate-checks-final

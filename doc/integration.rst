@@ -75,5 +75,45 @@ Test
 Hand-off views
 ==============
 
-The GDS, LEF, Liberty, netlist, SPEF and SDC views are not produced yet;
-they follow the first routed and signed-off layout.
+``make views`` writes every view from the final layout into
+build/ins/views/. The LEF and the three Liberty models are also committed in
+views/, and the sign-off run checks that they equal the ones just built
+(``make views-update`` renews them after a layout change).
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - notes
+   * - layout
+     - ins.gds
+     - merged with the macros, metal fill included
+   * - abstract
+     - ins.lef
+     - Metal1 to TopMetal1 closed over the whole outline, signal pins on
+       Metal3 and Metal4 at the edges, VDD and VSS as the TopMetal1 straps
+   * - timing model
+     - ins_slow.lib, ins_typ.lib, ins_fast.lib
+     - functional mode, one session per corner, extracted wires
+   * - netlist
+     - ins.v, ins_pg.v
+     - the final netlist, without and with supply pins
+   * - parasitics
+     - ins.spef
+     - extracted with the kit's nominal rules
+   * - constraints
+     - ins_func.sdc, ins_shift.sdc, ins_bist.sdc
+     - the block's constraints by mode, with the port budgets resolved
+       against the final clock trees
+
+Each Liberty model is written without the port driving cells of the block's
+own constraints, because the model would otherwise count the driver's delay
+into every arc from a port. The chip's constraints add its real drivers.
+
+The models leave out the path exceptions that name an end point, which are
+the bounds between the three asynchronous clocks and the hold exceptions of
+the resets. Port paths that these exceptions relax in the block are checked
+in the model with the plain edge relation of the two clocks, so the model is
+stricter than the block there. The chip should treat ``clk``, ``ring_clk``
+and ``tck`` as asynchronous, as the block does.

@@ -152,3 +152,12 @@ reason = "In scan mode the output flops launch on tck and the tester strobes the
 what = "latch"
 names = ["scan_in_lockup_*"]
 reason = "Each scan_in retiming flop sits on the TAP's branch of tck, while its chain's first flop takes tck later through the root mux. The lockup latch between them is open while tck is low. The first flop therefore sees the bit half a cycle later, which meets hold across the two branches."
+
+# committed hand-off views, built again by make views
+[[rebuilt]]
+committed = "views/ins.lef"
+built = "build/ins/views/ins.lef"
+
+[[rebuilt]]
+committed = "views/ins_*.lib"
+built = "build/ins/views/ins_*.lib"
