@@ -74,7 +74,7 @@ module ins_canceller
   // sample and tag delay
   logic [15:0]      delay_i [SUBTRACT_STAGE];
   logic [15:0]      delay_q [SUBTRACT_STAGE];
-  logic             delay_valid [LATENCY];
+  logic [LATENCY-1:0] delay_valid;
   logic [TAG_W-1:0] delay_tag [LATENCY];
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -122,7 +122,7 @@ module ins_output
   logic                    pending_enable;
   logic [PENDING-1:0]      pending_valid;
   logic [BIN_W-1:0]        pending_bin [PENDING];
-  logic                    pending_value [PENDING];
+  logic [PENDING-1:0]      pending_value;
   logic [FRAME_W-1:0]      pending_frame [PENDING];
   logic [PENDING-1:0]      due;
   logic [PENDING-1:0]      due_value;

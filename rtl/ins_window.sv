@@ -204,7 +204,18 @@ module ins_window
     end
   end
 
-  assign prefix = store[slot];
+  // The store is read and written through fixed indices only. With a
+  // variable index, the sign-off RTL reader keeps it as one vector whose
+  // bits do not pair with the netlist's registers.
+  always_comb begin
+    prefix = store[0];
+    for (int k = 1; k < STORE; k++) begin
+      if (slot == 5'(k)) begin
+        prefix = store[k];
+      end
+    end
+  end
+
   assign y_i = win_tick ? r_i : '0;
   assign y_q = win_tick ? r_q : '0;
 
@@ -215,7 +226,11 @@ module ins_window
         store[k] <= '0;
       end
     end else if (tag_pre) begin
-      store[tag_index[4:0]] <= {r_i, r_q};
+      for (int k = 0; k < STORE; k++) begin
+        if (tag_index[4:0] == 5'(k)) begin
+          store[k] <= {r_i, r_q};
+        end
+      end
     end
   end
 
