@@ -17,7 +17,8 @@ PLACE_INPUTS := $(BUILD_DIR)/2_floorplan.def $(SDC_FILES) flow/settings.tcl flow
 IR_INPUTS := $(BUILD_DIR)/3_place.def flow/settings.tcl flow/ir.tcl flow/ir_summary.py
 CTS_INPUTS := $(BUILD_DIR)/3_place.def $(SDC_FILES) flow/settings.tcl flow/rc.tcl flow/cts.tcl
 ROUTE_INPUTS := $(BUILD_DIR)/4_cts.def $(SDC_FILES) flow/settings.tcl flow/rc.tcl flow/route.tcl flow/finish.tcl
-ECO_INPUTS := $(BUILD_DIR)/5_route.def $(SDC_FILES) flow/settings.tcl flow/rc.tcl flow/eco.tcl
+ECO_INPUTS := $(BUILD_DIR)/5_route.def $(SDC_FILES) flow/settings.tcl flow/rc.tcl flow/eco_extract.tcl flow/eco.tcl \
+  flow/finish.tcl
 GDS_INPUTS := $(BUILD_DIR)/6_final.def flow/gds.py
 
 # A stage runs again only when the content of one of its inputs changes. Its
@@ -82,6 +83,7 @@ $(BUILD_DIR)/5_route.def: $(BUILD_DIR)/.route.sha
 	BUILD_DIR=$(BUILD_DIR) PNR="$(LAYPNR)" flow/run.sh route
 
 $(BUILD_DIR)/6_final.def: $(BUILD_DIR)/.eco.sha
+	BUILD_DIR=$(BUILD_DIR) PNR="$(LAYPNR)" flow/run.sh eco_extract
 	BUILD_DIR=$(BUILD_DIR) PNR="$(LAYPNR)" flow/run.sh eco
 
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/.gds.sha
