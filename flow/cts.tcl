@@ -159,7 +159,29 @@ set_propagated_clock [all_clocks]
 
 # Flops that take SRAM read data get their clock one buffer later. The read
 # path is the critical one, and its launch and capture part high in the tree,
-# where the derates cost more than the whole of its slack.
+# where the derates cost more than the whole of its slack. Placement repair
+# has already put buffers and inverter pairs on some of these nets, so the
+# search walks back through them to the macro.
+proc sram_driven {net depth} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    set master [$driver getMaster]
+    if {[$master isBlock]} {
+      return 1
+    }
+    if {$depth > 0 && [regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+      set input [$driver findITerm A]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        return [sram_driven [$input getNet] [expr {$depth - 1}]]
+      }
+    }
+  }
+  return 0
+}
+
 set late_clocks [dict create]
 foreach inst [$block getInsts] {
   set data [$inst findITerm D]
@@ -167,10 +189,8 @@ foreach inst [$block getInsts] {
   if {$data eq "NULL" || $clock eq "NULL" || [$data getNet] eq "NULL"} {
     continue
   }
-  foreach iterm [[$data getNet] getITerms] {
-    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
-      dict lappend late_clocks [[$clock getNet] getName] [string map {[ \\[ ] \\]} [$inst getName]]/CLK
-    }
+  if {[sram_driven [$data getNet] 4]} {
+    dict lappend late_clocks [[$clock getNet] getName] [string map {[ \\[ ] \\]} [$inst getName]]/CLK
   }
 }
 dict for {net pins} $late_clocks {
