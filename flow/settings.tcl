@@ -154,8 +154,11 @@ set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
 set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
 
-# ECO scripts on the routed layout, in order
+# ECO on the routed layout: spare cell scripts, in order, then a setup
+# repair whose margin covers the 12% more capacitance of the sign-off's
+# slow corner
 set eco_edits {}
+set eco_setup_margin 0.04
 
 # Local overrides for trial runs
 if {[info exists ::env(FLOW_SETTINGS)]} {
