@@ -23,6 +23,8 @@ SIGNOFF ?= signoff
 CONFIG := signoff/ins.toml
 BUILD_DIR ?= build/ins
 SIGNOFF_JOBS ?= 8
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from a whole run
+SIGNOFF_ARGS ?=
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 LAYOUT_CHECKS ?= placement,macros,grid,routing,antenna,parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions
 
@@ -82,5 +84,5 @@ views-update: views
 
 # the sign-off tool on the rebuilt layout, then the project's own checks
 signoff: $(BUILD_DIR)/6_final.gds views
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) floorplan-check final-check gate-checks-final
