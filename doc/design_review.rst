@@ -100,7 +100,7 @@ finding.
      - moderate
      - ``tdo`` launched on the rising edge; the chip's TAP retimes it.
      - sign-off timing of ``tdo`` in every mode: met in func, shift and
-       bist at every corner (r07)
+       bist at every corner (r07, again in r08)
    * - R14
      - Flush samples update the floor and statistics and leave a spurious
        symbol.
@@ -122,7 +122,8 @@ finding.
      - ``scan_in`` and ``scan_out`` retimed on the TAP's branch with a lockup
        latch.
      - sign-off clock checks in ``shift``: port skew items pass, port skew
-       0.113 ns (r07); scan shift simulation through all 16 chains passes
+       0.113 ns (r07), 0.124 ns (r08); scan shift simulation through all 16
+       chains passes
    * - R17
      - ``bist`` mode had no ``ring_clk``; functional ports had no clock in
        ``shift``.

@@ -87,3 +87,17 @@ and router DRC count start with the first routed run.
      - 0
      - 2.44 cells, 7.84 die
      - r07_first_signoff.rst
+   * - r08
+     - cb225a4
+     - whole sign-off run, SIGNOFF PASS
+     - 157,655
+     - +0.024
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - 2.47 cells, 7.84 die
+     - r08_signoff_pass.rst
+
+runs/signoff.csv holds the figures of r08 as the sign-off tool wrote them
+with ``--record``; it is generated and is renewed the same way.

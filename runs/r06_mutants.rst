@@ -40,4 +40,18 @@ Still surviving
   * ``STATUS`` bit 5 missing bank 0's ``u_pp`` fail bit: the bench cannot
     make a macro fail.
 
+Still surviving in control logic (the same four in r08)
+  * The output stage never storing a pending change's frame number
+    (``chg_valid && slot[e]`` stuck at 0 for ``pending_frame``): the change
+    would then be due at the first read of its bin, one frame early where
+    that bin is read again before the change's own frame. No bench run reads
+    the bin in that window, so a test is missing.
+  * Bank 0's ``u_pp`` collar ignoring the port-B bit of a command: the
+    macro has one port, and our reading is that port-B steps then repeat
+    the same patterns on port A, which pass. This was not examined further.
+  * Tracker 0's clock gate enabled all the time: it only costs clock power,
+    which the bench does not observe.
+  * The symbol buffer taking FFT ticks before the first frame start after a
+    reset: the FFT emits none there, so no run shows it.
+
 Coverage on fbbda5d: 99.0% of lines and 98.7% of branches (bar 90%).
