@@ -42,7 +42,7 @@ pin edge, so neighbours in a row stand 40 um apart.
 Sizes
 =====
 
-The present RTL synthesizes to 129,665 cells (1.92 mm2, beside 2.32 mm2 of
+The present RTL synthesizes to 129,148 cells (1.91 mm2, beside 2.32 mm2 of
 SRAM). After the scan swap and placement repair the cells cover 2.27 mm2. The
 macros with their keep-outs take about 3.1 mm2 of the core, so a 5600 x 1400
 um die leaves 4.6 mm2 for cells and fills it to 49%. The first netlist with
