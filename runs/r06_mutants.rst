@@ -42,10 +42,10 @@ Still surviving
 
 Still surviving in control logic (the same four in r08)
   * The output stage never storing a pending change's frame number
-    (``chg_valid && slot[e]`` stuck at 0 for ``pending_frame``): the change
-    would then be due at the first read of its bin, one frame early where
-    that bin is read again before the change's own frame. No bench run reads
-    the bin in that window, so a test is missing.
+    (``chg_valid && slot[e]`` stuck at 0 for ``pending_frame``). The change
+    should then be due at the first read of its bin, also in frames before
+    its own, and the bench compares ``out_ingress`` of every bin with the
+    model. Why no run shows it was not found, and a test is missing.
   * Bank 0's ``u_pp`` collar ignoring the port-B bit of a command: the
     macro has one port, and our reading is that port-B steps then repeat
     the same patterns on port A, which pass. This was not examined further.
