@@ -42,16 +42,20 @@ Still surviving
 
 Still surviving in control logic (the same four in r08)
   * The output stage never storing a pending change's frame number
-    (``chg_valid && slot[e]`` stuck at 0 for ``pending_frame``). The change
-    should then be due at the first read of its bin, also in frames before
-    its own, and the bench compares ``out_ingress`` of every bin with the
-    model. Why no run shows it was not found, and a test is missing.
+    (``chg_valid && slot[e]`` stuck at 0 for ``pending_frame``). The same
+    fault written into a scratch copy of the RTL (``pending_frame[e]`` held
+    instead of loaded) fails five bench runs in the sign-off simulator
+    (``workload``, ``acquire``, ``offcentre``, ``reset_traffic``, ``bist``,
+    each on an ``out_ingress`` set one frame early). Why the sign-off tool's
+    mutant of that condition survives was not found.
+  * The symbol buffer taking FFT ticks before the first frame start after a
+    reset (``framed`` stuck at 1 in ``take_tick``). Written into a scratch
+    copy of the RTL, it passes all twelve runs. The FFT emits no tick before
+    its first frame start, so no input sequence reaches this case.
   * Bank 0's ``u_pp`` collar ignoring the port-B bit of a command: the
     macro has one port, and our reading is that port-B steps then repeat
     the same patterns on port A, which pass. This was not examined further.
   * Tracker 0's clock gate enabled all the time: it only costs clock power,
     which the bench does not observe.
-  * The symbol buffer taking FFT ticks before the first frame start after a
-    reset: the FFT emits none there, so no run shows it.
 
 Coverage on fbbda5d: 99.0% of lines and 98.7% of branches (bar 90%).

@@ -138,8 +138,9 @@ Not checked or still weak
 * The kit's extra DRC rules were not run, and the SRAM macros are black
   boxes to DRC and LVS (the kit's own layouts).
 * Four mutants in all logic and four in control logic survive; they are
-  listed with their reasons in r06. For one of them (the frame number of a
-  pending flag change never stored) a test is missing.
+  listed with their reasons in r06. One of them (the frame number of a
+  pending flag change never stored) fails the bench when written into the
+  RTL by hand; why the tool's mutant survives was not found.
 * The setup margin at the slow corner is 24 ps, all of it on SRAM read
   paths.
 * The block is about 17% over the planned 110,000 cells (129,129 after
