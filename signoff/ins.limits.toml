@@ -71,3 +71,9 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_bin_rate_pct"
 min = 100.0
+
+# Outline, fixed at RTL freeze from 62% utilization: 5600 x 1400 um (4:1)
+[[goal]]
+figure = "die_area_um2"
+min = 7840000.0
+max = 7840000.0
