@@ -23,10 +23,11 @@ GDS_INPUTS := $(BUILD_DIR)/6_final.def flow/gds.py
 
 # A stage runs again only when the content of one of its inputs changes. Its
 # .sha file holds their checksums and is rewritten only when they differ.
+# The temporary file is named by process, so that make calls running side by
+# side can check one stage at once.
 define checksums
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; sha256sum $(1) > $$new && if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 .PHONY: synth floorplan place ir cts route eco gds synth-units FORCE
