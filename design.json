@@ -75,6 +75,7 @@
   "bench": {
     "top": "ins_tb",
     "files": [
+      "tb/ins_watch.sv",
       "tb/ins_tb.sv"
     ],
     "inc": [

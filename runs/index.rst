@@ -98,6 +98,17 @@ and router DRC count start with the first routed run.
      - 0
      - 2.47 cells, 7.84 die
      - r08_signoff_pass.rst
+   * - r09
+     - working tree on top of 0d00769
+     - bench and mutants only: 28 of 30, 18 of 20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r09_mutants.rst
 
 runs/signoff.csv holds the figures of r08 as the sign-off tool wrote them
 with ``--record``; it is generated and is renewed the same way.

@@ -59,3 +59,6 @@ Still surviving in control logic (the same four in r08)
     which the bench does not observe.
 
 Coverage on fbbda5d: 99.0% of lines and 98.7% of branches (bar 90%).
+
+The run record "r09: mutants, the eight survivors of r06/r08" takes up
+these survivors again.

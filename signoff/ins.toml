@@ -16,18 +16,23 @@ extra_rules = false
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/ins_sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/ins_sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+model = ["tb/ins_sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/ins_sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/ins_sram_models.sv"]
 
 [[mode]]
 name = "func"

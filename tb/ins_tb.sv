@@ -190,10 +190,10 @@ module ins_tb;
       $display("FIGURE bin_rate_pct %0.2f", rate_worst);
     end
     $display("FIGURE cycles %0d", cycles_end >= 0 ? cycles_end : clk_count);
-    if (errors == 0) begin
+    if (errors + ins_watch::errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL with %0d errors", errors);
+      $display("BENCH FAIL with %0d errors", errors + ins_watch::errors);
     end
     $finish;
   endfunction
@@ -222,6 +222,14 @@ module ins_tb;
   bit ring_watch = 1'b0;
   bit tap_watch = 1'b0;
   longint ring_release_count = -100;
+
+  // the macro models and RTL probes follow the core reset
+  always @(rst_n) begin
+    ins_watch::core_rst_n = rst_n;
+    if (rst_n === 1'b0) begin
+      ins_watch::core_resets++;
+    end
+  end
 
   task automatic pulse_resets(input int hits, input real core_ns, input real ring_ns, input real tap_ns);
     if ((hits & HIT_CORE) != 0) begin
@@ -744,6 +752,7 @@ module ins_tb;
   // memory test through the TAP
   task automatic mbist_start();
     logic [63:0] unused;
+    ins_watch::bist_window = 1'b1;
     tap_ir(IR_MBIST_START);
     tap_dr(1, 64'd1, unused);
   endtask
@@ -755,6 +764,8 @@ module ins_tb;
     status = data_out[21:0];
     if ($isunknown(status)) begin
       fail($sformatf("MBIST_STATUS unknown: %b", status));
+    end else if (!status[MBIST_RUNNING] && (status[MBIST_DONE] || status[MBIST_REFUSED])) begin
+      ins_watch::bist_window = 1'b0;
     end
   endtask
 
@@ -814,6 +825,7 @@ module ins_tb;
   endfunction
 
   function automatic void core_reset_seen();
+    ins_watch::trackers_free = 1'b1;
     bins_allowed = 0;
     next_bin = 0;
     rhythm = 1'b0;
@@ -880,7 +892,9 @@ module ins_tb;
         fail("out_valid high during core reset");
       end else if (out_valid) begin
         last_bin_count = clk_count;
-        if (case_mode) begin
+        if (tone_mode) begin
+          check_tone_bin();
+        end else if (case_mode) begin
           check_case_bin();
         end else begin
           check_directed_bin();
@@ -965,11 +979,34 @@ module ins_tb;
     return 1'b1;
   endfunction
 
+  // About 64,500 refusals would bring REFUSED_COUNT to its top, some 4,000
+  // frames at 16 a frame. Where the project's simulator runs the RTL, the
+  // counter is loaded 7 below its top before the acquisition case, whose 15
+  // refusals then carry it into saturation. The sign-off bench may not reach
+  // inside the design, so there the case runs unchanged and says so.
+  logic [15:0] refused_offset = 16'h0000;
+
+  task automatic preload_refused_count();
+    if (!ins_watch::preload_found) begin
+      $display("NOTE REFUSED_COUNT saturation not tested: no counter preload in this build");
+      return;
+    end
+    phase("REFUSED_COUNT loaded 7 below its top");
+    @(negedge clk);
+    ins_watch::preload_value = 16'hFFF8;
+    ins_watch::preload_request = 1'b1;
+    @(negedge clk);
+    ins_watch::preload_request = 1'b0;
+    refused_offset = 16'hFFF8;
+    reg_check(REG_REFUSED_COUNT, 16'hFFF8);
+  endtask
+
   task automatic run_case();
     string stim_path;
     string expect_path;
     logic [63:0] record;
     logic [15:0] value;
+    logic [15:0] expected;
     int index;
     int found;
     bit done;
@@ -986,6 +1023,9 @@ module ins_tb;
     $readmemh(stim_path, stim_records);
     $readmemh(expect_path, expect_records);
     phase(case_phase(test_name));
+    if (test_name == "acquire") begin
+      preload_refused_count();
+    end
     case_mode = 1'b1;
     expect_index = 0;
     skip_rate_records();
@@ -1004,6 +1044,9 @@ module ins_tb;
         end
         STIM_WRITE: begin
           hold_input();
+          if (record[23:16] == REG_CTRL && record[0]) begin
+            ins_watch::trackers_free = 1'b0;
+          end
           reg_write(record[23:16], record[15:0]);
         end
         STIM_IDLE: begin
@@ -1024,6 +1067,7 @@ module ins_tb;
             length = CORE_RESET_MIN + 1.0;
           end
           pulse_resets(HIT_CORE, length, 0.0, 0.0);
+          refused_offset = 16'h0000;
           found = -1;
           for (int i = expect_index; i < RECORDS && found < 0; i++) begin
             if (expect_records[i][63:60] == EXPECT_BREAK) begin
@@ -1046,14 +1090,19 @@ module ins_tb;
         STIM_CHECK_READ: begin
           hold_input();
           reg_read(record[23:16], value);
-          if (value !== record[15:0]) begin
-            fail($sformatf("CHECK_READ of %02h gives %04h, expected %04h", record[23:16], value, record[15:0]));
+          expected = record[15:0];
+          if (record[23:16] == REG_REFUSED_COUNT) begin
+            expected = 17'(expected) + 17'(refused_offset) > 17'h0FFFF ? 16'hFFFF : expected + refused_offset;
+          end
+          if (value !== expected) begin
+            fail($sformatf("CHECK_READ of %02h gives %04h, expected %04h", record[23:16], value, expected));
           end
         end
         STIM_BIST: begin
           phase("memory test");
           hold_input();
           mbist_run();
+          ins_watch::trackers_free = 1'b1;
         end
         STIM_MARK: begin
           if (record[31:0] == 32'd1) begin
@@ -1280,6 +1329,150 @@ module ins_tb;
     if (pattern[21:0] !== 22'd0) begin
       fail($sformatf("MBIST_STATUS after reset is %06h", pattern[21:0]));
     end
+
+    run_ingress_flags();
+  endtask
+
+  // Two carriers at bin centres, with the floor and thresholds at their reset
+  // values, ask for a tracker in every frame. With LOCK_THR at its top and
+  // RETIRE_SYMS 1 each tracker retires one frame after it starts, so from
+  // frame 4 on both trackers change in every frame and up to six flag changes
+  // wait in the output stage at once. The bench reads TRACKER_ACTIVE and
+  // TRACKER_BIN in the middle of each frame and expects out_ingress of bin b
+  // in frame s exactly when a tracker on b was active in frame s.
+  localparam int TONE_FRAMES = 9;
+  localparam int TONE_BIN_A = 300;
+  localparam int TONE_BIN_B = 1200;
+  localparam real TONE_AMPLITUDE = 1000.0;
+
+  bit tone_mode = 1'b0;
+  int tone_out_frame = -1;
+  int tone_flagged = 0;
+  int tone_in_frame = -1;
+  int tone_in_sample = 0;
+  bit tone_read [TONE_FRAMES];
+  logic [TRACKERS-1:0] tone_active [TONE_FRAMES];
+  logic [10:0] tone_bin [TONE_FRAMES][TRACKERS];
+
+  function automatic void check_tone_bin();
+    int frame;
+    logic expected;
+    if (out_bin == 11'd0) begin
+      tone_out_frame++;
+    end
+    frame = tone_out_frame;
+    if (out_bin !== 11'(next_bin)) begin
+      fail($sformatf("tone traffic: bin %0d leaves, expected bin %0d", out_bin, next_bin));
+    end
+    next_bin = (int'(out_bin) + 1) % FFT_POINTS;
+    if (frame < 0 || frame >= TONE_FRAMES) begin
+      fail($sformatf("tone traffic: bin %0d of frame %0d leaves, %0d frames were sent", out_bin, frame, TONE_FRAMES));
+      return;
+    end
+    if (!tone_read[frame]) begin
+      fail($sformatf("tone traffic: bin %0d of frame %0d leaves before its trackers were read", out_bin, frame));
+      return;
+    end
+    expected = 1'b0;
+    for (int k = 0; k < TRACKERS; k++) begin
+      if (tone_active[frame][k] && tone_bin[frame][k] == out_bin) begin
+        expected = 1'b1;
+      end
+    end
+    if (out_ingress !== expected) begin
+      fail($sformatf("tone traffic: bin %0d of frame %0d has out_ingress %b, expected %b",
+                     out_bin, frame, out_ingress, expected));
+    end
+    tone_flagged += int'(expected);
+  endfunction
+
+  task automatic run_ingress_flags();
+    logic [15:0] tone_i [FFT_POINTS];
+    logic [15:0] tone_q [FFT_POINTS];
+    logic [15:0] value;
+    real angle_a;
+    real angle_b;
+    int starts;
+    int retires;
+
+    phase("D2 ingress flags while two trackers start and retire in turn");
+    ins_watch::trackers_free = 1'b0;
+    for (int n = 0; n < FFT_POINTS; n++) begin
+      angle_a = 2.0 * 3.14159265358979 * real'(TONE_BIN_A * n % FFT_POINTS) / real'(FFT_POINTS);
+      angle_b = 2.0 * 3.14159265358979 * real'(TONE_BIN_B * n % FFT_POINTS) / real'(FFT_POINTS);
+      tone_i[n] = 16'($rtoi(TONE_AMPLITUDE * ($cos(angle_a) + $cos(angle_b)) + 65536.5) - 65536);
+      tone_q[n] = 16'($rtoi(TONE_AMPLITUDE * ($sin(angle_a) + $sin(angle_b)) + 65536.5) - 65536);
+    end
+    foreach (tone_read[f]) begin
+      tone_read[f] = 1'b0;
+    end
+    wait_sweep_done();
+    reg_write(REG_PERS_LIMIT, 16'd1);
+    reg_write(REG_LOCK_THR, 16'hFFFF);
+    reg_write(REG_RETIRE_SYMS, 16'd1);
+    start_traffic(0);
+    tone_mode = 1'b1;
+    tone_out_frame = -1;
+    tone_flagged = 0;
+    next_bin = 0;
+    fork
+      begin
+        for (int frame = 0; frame < TONE_FRAMES; frame++) begin
+          for (int n = 0; n < FFT_POINTS; n++) begin
+            @(negedge clk);
+            in_valid = 1'b1;
+            in_sym_start = n == 0;
+            in_i = tone_i[n];
+            in_q = tone_q[n];
+            tone_in_frame = frame;
+            tone_in_sample = n;
+          end
+        end
+        hold_input();
+      end
+      begin
+        for (int frame = 0; frame < TONE_FRAMES; frame++) begin
+          wait (tone_in_frame == frame && tone_in_sample >= 256);
+          reg_read(REG_TRACKER_ACTIVE, value);
+          tone_active[frame] = value[TRACKERS-1:0];
+          for (int k = 0; k < TRACKERS; k++) begin
+            reg_read(REG_TRACKER_BIN + 8'(k), value);
+            tone_bin[frame][k] = value[10:0];
+          end
+          if (tone_in_frame != frame || tone_in_sample > FFT_POINTS - 64) begin
+            fail($sformatf("tone traffic: trackers of frame %0d read too late", frame));
+          end
+          tone_read[frame] = 1'b1;
+        end
+      end
+    join
+    reg_write(REG_CTRL, 16'h0000);
+    wait_idle();
+    repeat (64) begin
+      @(negedge clk);
+    end
+    tone_mode = 1'b0;
+    if (tone_out_frame != TONE_FRAMES - 1 || next_bin != 0) begin
+      fail($sformatf("tone traffic: %0d frames sent, output stopped in frame %0d before bin %0d",
+                     TONE_FRAMES, tone_out_frame, next_bin));
+    end
+
+    // the run must really have moved the trackers
+    starts = 0;
+    retires = 0;
+    for (int frame = 1; frame < TONE_FRAMES; frame++) begin
+      for (int k = 0; k < TRACKERS; k++) begin
+        starts += int'(tone_active[frame][k] && !tone_active[frame - 1][k]);
+        retires += int'(!tone_active[frame][k] && tone_active[frame - 1][k]);
+      end
+    end
+    $display("tone traffic: %0d tracker starts, %0d retirements, %0d flagged bins", starts, retires, tone_flagged);
+    if (starts < 4 || retires < 4) begin
+      fail($sformatf("tone traffic: %0d tracker starts and %0d retirements, expected at least 4 each", starts, retires));
+    end
+    reg_write(REG_PERS_LIMIT, reset_value(REG_PERS_LIMIT));
+    reg_write(REG_LOCK_THR, reset_value(REG_LOCK_THR));
+    reg_write(REG_RETIRE_SYMS, reset_value(REG_RETIRE_SYMS));
   endtask
 
   // One ring write with resets asserted offset ring cycles after its header,
@@ -1506,10 +1699,62 @@ module ins_tb;
     end
   endtask
 
-  // bist_tap. The SRAM wrappers assert the datasheet rule that MEN and
-  // BIST_MEN stay low for a cycle on each side of every BIST_EN change, and
-  // those assertions are live in every run, so the bench does not look
-  // inside dut for it.
+  // Faults for the memory test. A macro's fault holds bit 0 of its port-A
+  // read data at 1, so the first r0 of March C- fails. Five tests with the
+  // macros grouped by the bits of (fail bit + 1) give every macro its own
+  // pattern through the TAP.
+  task automatic mbist_fault_groups();
+    logic [21:0] status;
+    logic [15:0] value;
+    logic [ins_watch::MACROS-1:0] group;
+    for (int g = 0; g < 5; g++) begin
+      group = '0;
+      for (int m = 0; m < ins_watch::MACROS; m++) begin
+        group[m] = ((m + 1) >> g) & 1;
+      end
+      phase($sformatf("D3 memory test with faults in macros %05h", group));
+      wait_sweep_done();
+      ins_watch::fault = group;
+      mbist_start();
+      mbist_wait_done(status);
+      ins_watch::fault = '0;
+      if (status[18:0] !== group) begin
+        fail($sformatf("faults in %05h give fail bits %05h", group, status[18:0]));
+      end
+      reg_read(REG_STATUS, value);
+      if (value[STATUS_BIST_FAILED] !== 1'b1 || value[STATUS_BIST_DONE] !== 1'b1) begin
+        fail($sformatf("STATUS %04h after a memory test with faults in %05h", value, group));
+      end
+    end
+    wait_sweep_done();
+  endtask
+
+  // Each macro failing alone sets STATUS.bist_failed. STATUS follows the fail
+  // bits while the test runs, so the test is cut short by a core reset once
+  // the bit shows.
+  task automatic mbist_fault_status();
+    logic [15:0] value;
+    for (int m = 0; m < ins_watch::MACROS; m++) begin
+      wait_sweep_done();
+      ins_watch::fault = ins_watch::MACROS'(1) << m;
+      mbist_start();
+      wait_status(STATUS_BIST_FAILED, 1'b1, 4000, $sformatf("memory test with fail bit %0d alone", m));
+      #(clk_period / 3.0);
+      pulse_resets_minimum(HIT_CORE);
+      ins_watch::fault = '0;
+      repeat (6) begin
+        @(negedge ring_clk);
+      end
+      wait_sweep_done();
+      reg_read(REG_STATUS, value);
+      if (value[STATUS_BIST_FAILED] !== 1'b0) begin
+        fail($sformatf("STATUS %04h after the core reset that ended test %0d", value, m));
+      end
+    end
+  endtask
+
+  // bist_tap. The macro models check in every run that MEN and BIST_MEN stay
+  // low for a cycle on each side of every BIST_EN change.
   task automatic run_bist_tap();
     logic [63:0] scan_out_bits;
     logic [21:0] status;
@@ -1630,7 +1875,26 @@ module ins_tb;
 
     phase("R6 traffic after the memory test");
     traffic_burst(3, 0);
+
+    phase("D3 STATUS with one faulty macro at a time");
+    mbist_fault_status();
+    mbist_fault_groups();
   endtask
+
+  // Every macro model must be in place. The RTL probes stand only in the
+  // project's file list, so other builds say that they did not run.
+  function automatic void check_watch_bound();
+    for (int m = 0; m < ins_watch::MACROS; m++) begin
+      if (ins_watch::macro_found[m] != 1) begin
+        fail($sformatf("macro with fail bit %0d has %0d checking models, expected 1", m, ins_watch::macro_found[m]));
+      end
+    end
+    if (!ins_watch::probes_found) begin
+      $display("NOTE tracker clock-gate, collar and symbol-buffer fill probes not run: no RTL probes in this build");
+    end else if (ins_watch::gates_found != TRACKERS) begin
+      fail($sformatf("%0d tracker clock gates carry a probe, expected %0d", ins_watch::gates_found, TRACKERS));
+    end
+  endfunction
 
   // run sequence
   initial begin
@@ -1644,6 +1908,8 @@ module ins_tb;
     core_watch = 1'b1;
     ring_watch = 1'b1;
     tap_watch = 1'b1;
+    ins_watch::watch_on = 1'b1;
+    check_watch_bound();
     tap_init();
     case (test_name)
       "ring_tap": run_ring_tap();
