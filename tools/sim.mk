@@ -9,21 +9,20 @@ BENCH_PERIOD_NS ?= 7.692
 # BENCH_OPTIONS="--two-state=0 --two-state-module ins"
 BENCH_OPTIONS ?=
 
-# kit simulation models of the SRAM macros and the clock-gate cell
+# The SRAM macros run on the bench's own models around the kit's
+# behavioural cores, and the clock-gate cell on the kit's model.
 KIT_REF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 BENCH_MODELS := \
-  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
-  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
-  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
-  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
-  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
-  $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+  $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  tb/ins_watch.sv \
+  tb/ins_sram_models.sv
 
 BENCH_RTL := rtl/ins_pkg.sv $(filter-out rtl/ins_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-BENCH_FILES := $(BENCH_RTL) tb/ins_tb.sv
+# the preload and the probes bind into the RTL, so only these runs take them
+BENCH_FILES := $(BENCH_RTL) tb/ins_counter_preload.sv tb/ins_rtl_probes.sv tb/ins_tb.sv
 
 # random start state for the minimum-reset run
 BENCH_OPTIONS_reset_min := --two-state=random:$(BENCH_SEED) --two-state-module ins
