@@ -13,6 +13,7 @@
 #   make signoff-layout  the sign-off tool's layout and timing checks, routed
 #   make views        hand-off views of the final layout (tools/flow.mk)
 #   make views-update copy the LEF and Liberty views into views/
+#   make picture      the final layout's cells coloured by unit (RUN names the run)
 #   make signoff      the whole sign-off run on the final layout
 #
 # Tool-specific commands live in tools/ (see tools/README.rst).
@@ -32,11 +33,12 @@ include tools/flow.mk
 -include tools/sim.mk
 -include tools/equiv.mk
 -include tools/gate.mk
+-include tools/clock.mk
 
-.PHONY: views-update help vectors vectors-check model-test signoff-bench signoff-ci signoff-layout gate-checks-final mutants early floorplan-check final-check ci signoff
+.PHONY: picture views-update help vectors vectors-check model-test signoff-bench signoff-ci signoff-layout gate-checks-final mutants early floorplan-check final-check ci signoff
 
 help:
-	@sed -n '3,18p' Makefile
+	@sed -n '3,19p' Makefile
 
 vectors:
 	$(PYTHON) model/gen_cases.py
@@ -78,11 +80,16 @@ floorplan-check: $(BUILD_DIR)/3_place.def
 final-check: $(BUILD_DIR)/6_final.def
 	$(PYTHON) scripts/check_final.py $(BUILD_DIR)/6_final.def
 
+# picture for the README and the run records
+RUN ?= final
+picture: $(BUILD_DIR)/6_final.def
+	$(PYTHON) scripts/unit_picture.py $(BUILD_DIR)/6_final.def doc/img/ins_units_$(RUN).png --run $(RUN)
+
 # the committed LEF and Liberty views, which sign-off compares with new ones
 views-update: views
-	cp $(VIEW_DIR)/ins.lef $(foreach c,$(VIEW_CORNERS),$(VIEW_DIR)/ins_$(c).lib) views/
+	cp $(VIEW_DIR)/ins.lef $(VIEW_LIBS) views/
 
 # the sign-off tool on the rebuilt layout, then the project's own checks
 signoff: $(BUILD_DIR)/6_final.gds views
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
-	$(MAKE) floorplan-check final-check gate-checks-final
+	$(MAKE) floorplan-check final-check gate-checks-final clock-report
