@@ -1,0 +1,46 @@
+# Clock trees and path exceptions of the final layout in laypnr, one session
+# for each corner and mode, included by the Makefile
+
+CLOCK_DIR := $(BUILD_DIR)/clock_report
+CLOCK_CORNERS := slow typ fast
+CLOCK_MODES := func shift bist
+CLOCK_DOC ?= doc/clock_tree.rst
+CLOCK_SPEFS := $(foreach c,$(CLOCK_CORNERS),$(CLOCK_DIR)/ins_$(c).spef)
+CLOCK_SESSIONS := $(foreach m,$(CLOCK_MODES),$(foreach c,$(CLOCK_CORNERS),$(CLOCK_DIR)/clocks_$(m)_$(c).txt))
+
+# Counts depend on the mode only, and the reset timing of shift mode on the
+# corner as well
+EXCEPTION_SESSIONS := func_slow bist_slow shift_slow shift_typ shift_fast
+EXCEPTION_REPORTS := $(foreach s,$(EXCEPTION_SESSIONS),$(CLOCK_DIR)/exceptions_$(s).txt)
+
+.PHONY: clock-report exceptions-report
+clock-report: $(CLOCK_DIR)/clocks.csv
+exceptions-report: $(CLOCK_DIR)/exceptions.csv
+
+$(CLOCK_DIR)/.extract.sha: $(BUILD_DIR)/6_final.def FORCE
+	$(call checksums,$(BUILD_DIR)/6_final.odb flow/settings.tcl flow/clock_report.tcl)
+$(CLOCK_DIR)/.clocks.sha: $(BUILD_DIR)/6_final.def FORCE
+	$(call checksums,$(BUILD_DIR)/6_final.odb $(SDC_FILES) flow/settings.tcl flow/clock_report.tcl)
+$(CLOCK_DIR)/.exceptions.sha: $(BUILD_DIR)/6_final.def FORCE
+	$(call checksums,$(BUILD_DIR)/6_final.odb $(SDC_FILES) flow/settings.tcl flow/exception_count.tcl)
+
+$(CLOCK_SPEFS) &: $(CLOCK_DIR)/.extract.sha
+	CLOCK_STEP=extract STAGE_LOG=clock_extract BUILD_DIR=$(BUILD_DIR) PNR="$(LAYPNR)" flow/run.sh clock_report
+
+$(CLOCK_DIR)/clocks_%.txt: $(CLOCK_DIR)/.clocks.sha $(CLOCK_SPEFS)
+	CLOCK_MODE=$(firstword $(subst _, ,$*)) CLOCK_CORNER=$(lastword $(subst _, ,$*)) STAGE_LOG=clock_report_$* \
+	  BUILD_DIR=$(BUILD_DIR) PNR="$(LAYPNR)" flow/run.sh clock_report
+
+$(CLOCK_DIR)/exceptions_%.txt: $(CLOCK_DIR)/.exceptions.sha $(CLOCK_SPEFS)
+	CLOCK_MODE=$(firstword $(subst _, ,$*)) CLOCK_CORNER=$(lastword $(subst _, ,$*)) STAGE_LOG=exception_count_$* \
+	  BUILD_DIR=$(BUILD_DIR) PNR="$(LAYPNR)" flow/run.sh exception_count
+
+$(CLOCK_DIR)/clocks.csv: $(CLOCK_SESSIONS) scripts/clock_report.py
+	$(PYTHON) scripts/clock_report.py clocks --dir $(CLOCK_DIR) --layout $(BUILD_DIR)/6_final.odb \
+	  --modes $(CLOCK_MODES) --corners $(CLOCK_CORNERS) --csv $@.part --rst $(CLOCK_DOC)
+	mv $@.part $@
+
+$(CLOCK_DIR)/exceptions.csv: $(EXCEPTION_REPORTS) scripts/clock_report.py
+	set -o pipefail; $(PYTHON) scripts/clock_report.py exceptions --dir $(CLOCK_DIR) --sessions $(EXCEPTION_SESSIONS) \
+	  --csv $@.part --resets $(CLOCK_DIR)/shift_resets.csv | tee $(CLOCK_DIR)/exceptions.txt
+	mv $@.part $@
