@@ -174,9 +174,20 @@ def fill_free(number, clearance, keepout, piece=4.5, gap=0.5, width=0.4):
 # cut into pieces under the 5 um limit of fill, and stay out of the SRAMs.
 # Pieces of 4.5 um with 0.5 um gaps brought Metal4 to 59%, so the gaps are
 # wider, most on Metal4, for about 45% on each layer.
+# The kit's extra rules want fill at least 1.0 um wide and 0.42 um apart.
+# Pieces from neighbouring tiles can meet at a jog, so every piece that a
+# width or space check still flags on the whole layer is taken out.
 for name, number, piece in [("Metal2", 10, 4.0), ("Metal3", 30, 4.0), ("Metal4", 50, 3.0)]:
-    count = fill_free(number, 0.45, macro_outlines, piece=piece, gap=1.0)
-    log(f"{name} fill: {count}")
+    count = fill_free(number, 0.45, macro_outlines, piece=piece, gap=1.0, width=1.0)
+    shapes = top.shapes(layer(number, 22))
+    pieces = db.Region(shapes)
+    pieces.merge()
+    flagged = pieces.width_check(round(1.0 * micron)).polygons(1) + pieces.space_check(round(0.42 * micron)).polygons(1)
+    removed = pieces.interacting(flagged)
+    kept = pieces - removed
+    shapes.clear()
+    shapes.insert(kept)
+    log(f"{name} fill: {count}, {removed.count()} taken out for width or space, {kept.count()} kept")
 
 # TopMetal2 carries nothing of its own
 cell = fill_cell("FILL_TOPMETAL2", [((134, 22), (0, 0, 8.0, 8.0))])
