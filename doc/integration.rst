@@ -2,118 +2,417 @@
 Integration notes
 =================
 
-These notes are for the chip team that places two copies of ``ins``, one for
-each upstream port. The ports and registers are in the interface
-specification; this page covers what the chip around the block has to
-provide.
+``ins`` cleans one DOCSIS 3.1 OFDMA upstream channel: it takes samples from
+the channelizer on a 130 MHz clock, cancels narrowband ingress, takes a
+windowed 2048-point FFT, flags hit symbols and erased bins, and hands the bins
+to the demapper. The chip places one copy for each upstream port. It is one
+flat hard block on IHP SG13G2, 5600 x 1400 um, with 19 SRAM macros inside.
+
+These notes give what the chip around the block must provide and what the
+hand-off views hold. The ports and registers are in the interface
+specification. The signed-off layout is that of run r08 (commit cb225a4,
+rebuilt from synthesis), and the views below were written from it by
+``make views``.
 
 Placement and pins
 ==================
 
-The block is 5600 x 1400 um (run r04; the outline is fixed at RTL freeze).
-It sits between the channelizer to the north and the demapper to the south.
+The sample inputs come from the channelizer to the north, the bins go south to the demapper, and the ring, TAP and scan
+pins sit on the west edge.
+
+Every signal pin is a 0.2 x 0.72 um shape on the outline, on Metal4 on the
+north and south edges and on Metal3 on the west edge. The bits of a bus are
+not in order along the edge, so the table gives the span that each group
+takes. The position of every pin is in the LEF (``make views``, r08 layout),
+which is committed as views/ins.lef.
 
 .. list-table::
    :header-rows: 1
 
    * - pins
      - edge
-   * - ``in_*``
-     - north, west third
+     - layer
+     - span along the edge (um)
+   * - ``in_i[15:0]``, ``in_q[15:0]``, ``in_valid``, ``in_sym_start``
+     - north
+     - Metal4
+     - x = 522.24 to 623.04
    * - ``clk``, ``rst_n``
-     - north, at the middle, in a gap of the macro row
-   * - ``out_*``
-     - south, west third
-   * - ring, TAP and scan pins
+     - north
+     - Metal4
+     - x = 2792.64 and 2795.04
+   * - ``out_i[15:0]``, ``out_q[15:0]``, ``out_bin[10:0]``, ``out_valid``,
+       ``out_erasure``, ``out_ingress``
+     - south
+     - Metal4
+     - x = 570.24 to 678.24
+   * - ``scan_in[15:0]``
      - west
+     - Metal3
+     - y = 20.58 to 52.08
+   * - ``scan_out[15:0]``, ``scan_en``
+     - west
+     - Metal3
+     - y = 669.48 to 732.48
+   * - ``tdi``, ``tck``, ``tms``, ``tdo``
+     - west
+     - Metal3
+     - y = 835.38 to 860.58
+   * - ``ring_in_data[15:0]``, ``ring_out_data[15:0]``, ``ring_clk``,
+       ``ring_in_valid``, ``ring_out_valid``, ``ring_rst_n``, ``trst_n``
+     - west
+     - Metal3
+     - y = 940.38 to 1020.18
+   * - ``scan_mode``
+     - west
+     - Metal3
+     - y = 1036.98
 
-Signals use Metal1 to Metal5 inside the block. TopMetal2 is the chip's.
+The block uses every layer up to TopMetal1, and the LEF closes all of them
+over the whole outline. The chip may route over the block only on TopMetal2,
+and must first clear the block's TopMetal2 fill there (see "What the views
+leave out").
 
-Power
-=====
+Keep-out
+========
 
-The block's supply pins are its TopMetal1 straps. The chip feeds each rail
-from TopMetal2 at six taps on the block's centre line, at x = (2i+1) W/12
-for i = 0 to 5. The IR budget of the block is 1.6% of the supply at the peak
-workload's power (2% at 1.25 times that power); the chip's own drop comes on
+The block's fill reaches its outline. In the r08 GDS the fill of Activ,
+GatPoly, Metal1 to Metal5 and TopMetal2 touches the outline on the south
+edge, and on the west edge for every layer but GatPoly, and comes within 1
+to 6 um of it on the north and east edges. Inside the outline the block's
+signal wires on Metal2 to Metal5 also come within 0.3 um of it, and its
+easternmost TopMetal1 strap within 1.85 um. The widest clearance that the
+block's own fill keeps from other shapes is 3 um (TopMetal2). The chip
+therefore leaves a ring 3 um wide around the outline free of its cells,
+wires and fill on every layer. Only the wires into the signal pins cross it,
+each on its pin's layer and track.
+
+Supply
+======
+
+The supply is 1.2 V. The block's supply pins are its TopMetal1 straps, which
+run north to south over the whole height (y = 11.12 to 1387.48 um): 48 for
+VDD and 47 for VSS, 30 um wide at a pitch of 116.67 um (W/48), in VDD-VSS
+pairs 4 um apart. The chip feeds each rail from TopMetal2 through TopVia2 at
+exactly six taps on the block's centre line, one VDD-VSS pair straddling each
+x = (2i + 1) W/12. The block's drop was analysed with these taps as the only
+sources, so the chip must feed it at least there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - layer
+     - tap positions x (um), all at y = 700 um
+   * - VDD
+     - TopMetal1
+     - 449.67, 1383.00, 2316.33, 3249.66, 4182.99, 5116.32
+   * - VSS
+     - TopMetal1
+     - 483.67, 1417.00, 2350.33, 3283.66, 4216.99, 5150.32
+
+The block's share of the chip's drop budget is 1.6% of the supply on each
+rail at the peak workload's power, which is the specification's 2% at 1.25
+times that power. The drop between the chip's supply and the taps comes on
 top of it.
 
-Clocks and resets
-=================
+.. list-table::
+   :header-rows: 1
 
-* ``clk`` (130 MHz), ``ring_clk`` (25 MHz) and ``tck`` (20 MHz) are
-  asynchronous to each other. The block synchronizes every crossing itself.
-* Each reset is asserted asynchronously and released inside the block. The
-  minimum low times are 3 ``ring_clk`` cycles for ``rst_n`` and 2 cycles of
-  their own clock for ``ring_rst_n`` and ``trst_n``.
-* After ``rst_n`` the block clears its memories in 512 cycles and stays
-  disabled until ``CTRL.enable`` is written.
-* The ring master must leave one idle ring cycle after the block's ring
-  reset has been released before it sends a packet, and two idle cycles
-  between packets.
+   * - figure
+     - value
+     - source
+   * - power at the peak workload (typical corner)
+     - 382.4 mW, of which 194.5 mW in the macros
+     - sign-off power check, run r08
+   * - current at the peak, per tap and rail
+     - 53 mA (319 mA in all)
+     - r08 power at 1.2 V over six taps
+   * - static drop at the peak, with the six taps
+     - 0.615% on VDD, 0.607% on VSS (limit 1.6%)
+     - sign-off ir check, run r08
+
+The peak workload is a full-rate stream with every tracker locked, an
+impulse in every symbol and every macro accessed in every cycle. The macros'
+part is an upper bound (the notes on power and supply drop give how it was
+added).
+
+Leakage comes from ``make leakage`` on the r08 layout, with the same Liberty
+as sign-off and no activity. The decap cells (136,131 of sg13g2_decap_8 and
+26,815 of sg13g2_decap_4) are listed apart because at the fast corner they
+leak more than all the logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - total leakage (uW)
+     - macros (uW)
+     - decap cells (uW)
+   * - slow (1.08 V, 125 C)
+     - 201.7
+     - 32.4
+     - 29.5
+   * - typical (1.2 V, 25 C)
+     - 155.1
+     - 5.2
+     - 118.3
+   * - fast (1.32 V, -40 C)
+     - 523.2
+     - 13.5
+     - 439.2
+
+The kit has no fast corner at high temperature, so none of these three is
+the chip's worst case for standby power.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - clocks
+   * - ``clk``
+     - 7.692 ns (130 MHz)
+     - data path, register file, memory test
+   * - ``ring_clk``
+     - 40 ns (25 MHz)
+     - ring node
+   * - ``tck``
+     - 50 ns (20 MHz)
+     - TAP, and in ``scan_mode`` every scanned flop
+
+The three clocks are asynchronous, and the block synchronizes every crossing
+itself. The chip should constrain them as asynchronous and need not align
+them. Each has its own tree inside the block, rooted at its pin. In
+``scan_mode`` the root muxes of the core and ring trees pass ``tck``, which
+then reaches those trees after the TAP's own branch (``tck_core`` and
+``tck_ring`` below).
+
+The block's port budgets count from the mean arrival of each clock at its
+registers. The timing models carry the insertion delays as clock tree arcs
+of each clock pin, so the chip's tree builder can balance its own registers
+against them. The insertion delays and skews of the r08 layout follow.
+
+.. include:: clock_tree.rst
+
+Resets
+======
+
+Each reset is active low, asserted asynchronously and released inside the
+block through a two-flop synchronizer on its own clock. The clocks must run
+while a reset is low for at least its minimum length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - minimum low time
+   * - ``rst_n``
+     - data path, allocator, trackers, register file, memory test sequencer
+       and the core side of the ring handshake
+     - 3 ``ring_clk`` cycles (120 ns), so that the ring node sees the core
+       in reset and drops any request in flight
+   * - ``ring_rst_n``
+     - the ring node
+     - 2 ``ring_clk`` cycles
+   * - ``trst_n``
+     - the TAP (to Test-Logic-Reset with IDCODE selected)
+     - 2 ``tck`` cycles
+
+At power-up the chip asserts all three and holds each low for at least its
+minimum length while its clock runs. After ``rst_n``
+is released the core clears its flag and statistics memories in 512 ``clk``
+cycles. The block takes no sample until that sweep has ended and
+``CTRL.enable`` has been written to 1 over the ring, and then waits for the
+first ``in_sym_start``. ``out_valid`` stays low until the first frame after
+reset leaves.
+
+The ring node drops a packet that arrives before it has seen an idle cycle
+after its reset. The ring master therefore keeps the ring idle for at least
+3 ``ring_clk`` cycles after releasing ``ring_rst_n`` (two for the reset
+synchronizer and the idle cycle itself), and leaves two idle cycles between
+packets as always. The node answers every access as not accepted until the
+core has seen its request line low, which takes at most 4 ``ring_clk``
+cycles. A core reset alone cuts the bin stream short (the design
+specification, "Reset and initialization", gives which bins still leave).
 
 Register ring
 =============
 
 The block has no node number of its own. A request reaches it when its hop
-count is 0 on arrival, so the two copies on the ring are addressed by their
-position.
+count is 0 on arrival, so each copy on the ring is addressed by its position.
 
 Test
 ====
 
-* The block's TAP launches ``tdo`` on the rising edge of ``tck``. The chip's
-  TAP, which owns the pin, must retime it to the falling edge that IEEE
-  1149.1 asks for at the package.
-* ``scan_mode`` puts ``tck`` on every scanned flop and takes the resets
-  straight from their ports. There are 16 chains from ``scan_in`` to
-  ``scan_out``, each retimed by a flop on the TAP's branch of ``tck``.
-* The memory test is started and read through the TAP (instructions
-  MBIST_START and MBIST_STATUS). It is refused unless the block is disabled
-  and idle.
+Scan
+----
+
+The block has full scan with 16 chains, stitched by location after the first
+placement. In the final netlist (r08) they hold 17,851 scan flops. The TAP's
+own flops, the retiming flops and the spare flops are not on a chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - chains
+     - 16, from ``scan_in[i]`` to ``scan_out[i]``
+   * - flops on a chain
+     - 1,116 on chains 1, 2, 4, 5, 7, 8, 10, 11, 13, 14 and 15, 1,115 on
+       chains 0, 3, 6, 9 and 12
+   * - shift length, ``scan_in`` to ``scan_out``
+     - flops on the chain + 2 rising edges of ``tck`` (1,118 or 1,117)
+   * - input retiming
+     - a flop on the TAP's branch of ``tck`` after each ``scan_in``, then a
+       lockup latch (sg13g2_dllrq_1) that is open while ``tck`` is low
+   * - output retiming
+     - a flop on the TAP's branch of ``tck`` before each ``scan_out``
+   * - shift clock
+     - ``tck`` at up to 20 MHz
+
+The figures come from tracing the chains in the final netlist (the trace of
+``make scan-check``), and the gate-level shift runs through all 16 chains
+passed on the r08 netlist.
+
+``scan_mode`` is a static test-mode select. The chip holds it low in every
+functional and memory test use, and high for the whole of a scan test. While
+it is high, ``tck`` clocks every core and ring flop, each reset comes straight
+from its port (the tester drives the resets like any other input), and
+``clk`` and ``ring_clk`` reach no flop. ``scan_en`` selects shift (1) or
+capture (0). It is timed against ``tck`` like ``scan_in``, with half a period
+of input delay, and is buffered inside the block. It also opens every clock
+gate during shift. The flops that take SRAM read data shift under
+``scan_en`` or ``scan_mode``, so they keep shifting during capture instead of
+taking the macro outputs, which are unknown then. The sample, bin and ring ports
+are capture inputs and outputs on ``tck`` in scan mode, which the shift-mode
+timing models give.
+
+Memory test through the TAP
+---------------------------
+
+The memory test runs March C- on all 19 macros at ``clk`` speed, so ``clk``
+must run throughout. It is started and read through the block's TAP, whose
+instruction register is 4 bits wide and captures 0001. The block's ``tdo``
+leaves on the rising edge of ``tck``, half a cycle ahead of a standard TAP;
+the chip's TAP, which owns the pin, retimes it to the falling edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - action
+     - result
+   * - 1
+     - Write ``CTRL.enable`` = 0 over the ring and wait until ``STATUS``
+       bit 1 (idle) reads 1.
+     - The core is disabled and flushed. A start is refused otherwise.
+   * - 2
+     - Shift instruction MBIST_START (1000), then shift a 1 into its 1-bit
+       data register and pass Update-DR.
+     - The start reaches the core through a four-phase handshake.
+   * - 3
+     - Shift instruction MBIST_STATUS (1001), pass Capture-DR and shift
+       out 22 bits. Repeat until done reads 1.
+     - Bits leave low bit first: the fail bits of macros 0 to 18, then
+       done, running and refused (bits 19, 20 and 21). The test takes
+       about 10,500 ``clk`` cycles (10,513 on the r08 netlist, 81 us).
+   * - 4
+     - Write ``CTRL.enable`` = 1 when traffic is to resume.
+     - The core has cleared its memories after the test, as after a reset.
+
+The test has passed when done is 1, running and refused are 0, and all 19
+fail bits are 0. The interface specification gives the macro of each fail
+bit. ``STATUS`` bits 3 to 5 (running, done, failed) show the same result
+over the ring. ``trst_n`` during a test leaves the test running.
 
 Hand-off views
 ==============
 
-``make views`` writes every view from the final layout into
-build/ins/views/. The LEF and the three Liberty models are also committed in
-views/, and the sign-off run checks that they equal the ones just built
-(``make views-update`` renews them after a layout change).
+``make views`` writes every view of the final layout into build/ins/views/,
+and ``make views-manifest`` lists each with its size and SHA-256 for the
+release record (it fails on a missing or empty view). Only the LEF and the
+Liberty models are committed, in views/, and the sign-off run checks that
+they equal the ones just built. ``make views-update`` renews them after a
+layout change.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file
-     - notes
+     - files
+     - contents
    * - layout
      - ins.gds
-     - merged with the macros, metal fill included
+     - the merged GDS with the macros and the metal fill (a copy of the
+       final GDS)
    * - abstract
      - ins.lef
-     - Metal1 to TopMetal1 closed over the whole outline, signal pins on
-       Metal3 and Metal4 at the edges, VDD and VSS as the TopMetal1 straps
-   * - timing model
+     - outline, signal pins with their antenna data, VDD and VSS as the
+       TopMetal1 straps, every layer up to TopMetal1 closed
+   * - timing models, functional
      - ins_slow.lib, ins_typ.lib, ins_fast.lib
-     - functional mode, one session per corner, extracted wires
-   * - netlist
+     - functional mode, one corner each
+   * - timing models, scan
+     - ins_shift_slow.lib, ins_shift_typ.lib, ins_shift_fast.lib
+     - scan mode (``scan_mode`` = 1), every port on ``tck``
+   * - netlists
      - ins.v, ins_pg.v
      - the final netlist, without and with supply pins
    * - parasitics
-     - ins.spef
-     - extracted with the kit's nominal rules
+     - ins_slow.spef, ins_typ.spef, ins_fast.spef
+     - the extraction of the final layout at each sign-off corner
    * - constraints
      - ins_func.sdc, ins_shift.sdc, ins_bist.sdc
-     - the block's constraints by mode, with the port budgets resolved
+     - the block's constraints of each mode, with the port budgets resolved
        against the final clock trees
 
-Each Liberty model is written without the port driving cells of the block's
-own constraints, because the model would otherwise count the driver's delay
-into every arc from a port. The chip's constraints add its real drivers.
+The corners are those of sign-off: slow (1.08 V, 125 C) with the extracted
+capacitance raised by 12%, typical (1.2 V, 25 C) at the nominal extraction,
+and fast (1.32 V, -40 C; the SRAMs' fast view is at -55 C) with the
+capacitance lowered by 12%. The kit's extraction rules are nominal only, so
+the corner files differ only in their capacitance unit. Resistance is the
+same at every corner, with the via resistances of the technology LEF.
 
-The models leave out the path exceptions that name an end point, which are
-the bounds between the three asynchronous clocks and the hold exceptions of
-the resets. Port paths that these exceptions relax in the block are checked
-in the model with the plain edge relation of the two clocks, so the model is
-stricter than the block there. The chip should treat ``clk``, ``ring_clk``
-and ``tck`` as asynchronous, as the block does.
+Each timing model is written in a session with one corner loaded, because
+with several corners loaded a model takes the slow corner's clock-to-output
+delays, and the fast model would then hide hold misses at the chip. The models are made from the
+constraints without their port driving cells, since a model counts the
+driver's delay into every arc from a port, and the chip adds its own
+drivers. The memory test mode needs no model of its own. Its slow model was
+written once and came out equal to the functional one, because the mode
+changes only the collars' muxes inside the block.
+
+What the views leave out
+------------------------
+
+* The timing models hold only the port arcs and the clock insertion
+  delays. Paths inside the block are not in them. They were signed off in
+  r08 with 24 ps of setup and 104 ps of hold margin.
+* The models leave out the exceptions that name an end point, which are the
+  bounds and hold exceptions between the three asynchronous clocks. The
+  chip must treat ``clk``, ``ring_clk`` and ``tck`` as asynchronous, as the
+  block does.
+* ``scan_mode`` has no arc in any model. It must be static.
+* The models and the SDC are timed with the flow platform's standard cell
+  Liberty (release 0.1.3), which sign-off reads. The kit's newer release
+  (0.1.4) is slower on some cells. With it, the worst path inside the block
+  at the slow corner misses setup by 0.15 ns (r08 layout, sign-off's
+  extraction, timed in a session of our own), which no model can show. The
+  chip must be timed with the release that the block was signed off with.
+* The SPEF comes from the layout tool's own extraction, which gives 3.6%
+  more wire capacitance in all than the extraction that sign-off runs. Flat
+  timing with it is slightly pessimistic: the worst path inside the block
+  at the slow corner reads -0.004 ns with it (the timing model session of
+  ``make views``), against +0.024 ns in sign-off (r08).
+* The LEF leaves TopMetal2 open, but the GDS has TopMetal2 fill over the
+  whole block (8 um squares at a 14 um pitch, 33% of the area, layer 134
+  datatype 22). The chip must take that fill out wherever it routes over
+  the block and fill the layer again at the chip level.
+* The LEF does not show the fill at the block's edges. The keep-out above
+  allows for it.

@@ -502,8 +502,192 @@ and carry data that is held stable while the control bit is in flight.
      - ``scan_mode`` = 0, ``scan_en`` = 0, BIST select 1
      - sequencer, collars and the macros' BIST pins at 130 MHz
 
+In ``shift`` mode the root muxes pass ``tck`` to the core and the ring node,
+and the constraints name the two copies ``tck_core`` and ``tck_ring``.
+``clk`` and ``ring_clk`` then reach no register, and ``make clock-report``
+checks that each of them stops at a root mux whose select is held by case
+analysis. The same target measures insertion delay, skew and slew of every
+clock in every mode at the slow, typical and fast corners, one timing session
+each, and fails on a clock that reaches nothing without being held off, a
+missing or unreadable report, a slew over its Liberty limit, or a slew over
+150 ps at a register clock pin at the typical corner.
+
+Path exceptions
+---------------
+
+Every exception in the constraints is a bound of ``set_max_delay
+-ignore_clock_latency`` paired with a ``set_false_path -hold`` over the same
+paths. The resets have one pair for each port, and the crossings one pair for
+each direction between two clocks. There are no multicycle paths and no clock
+groups. The table gives the endpoints that each pair covers on the layout
+of release 1.0 (``make exceptions-report``, run r11), as the timer finds them
+in each mode (``tck`` stands for ``tck``,
+``tck_core`` and ``tck_ring`` in ``shift`` mode).
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths from, to
+     - ``func``
+     - ``shift``
+     - ``bist``
+     - endpoints
+   * - ``rst_n``
+     - 3
+     - 17,700
+     - 3
+     - its two synchronizer flops and the bypass mux input, which
+       ``scan_mode`` = 0 deselects. In ``shift`` mode the reset pins of the
+       17,685 core flops, 14 clock gate enables and the ring node's
+       synchronizer of the core reset state.
+   * - ``ring_rst_n``
+     - 3
+     - 141
+     - 3
+     - as ``rst_n``. In ``shift`` mode the reset pins of the ring node.
+   * - ``trst_n``
+     - 3
+     - 56
+     - 3
+     - as ``rst_n``. In ``shift`` mode the reset pins of the TAP.
+   * - ``clk``, ``ring_clk``
+     - 57
+     - 0
+     - 57
+     - 2 synchronizer first stages, the 16 flops that take the held read
+       data, 39 scan data pins
+   * - ``ring_clk``, ``clk``
+     - 251
+     - 0
+     - 251
+     - 1 synchronizer first stage, the 211 register file flops that take the
+       held address, write data and write bit, 39 scan data pins
+   * - ``clk``, ``tck``
+     - 40
+     - 34
+     - 40
+     - 4 synchronizer first stages, the 20 TAP flops that take the held fail
+       bits, the 16 ``scan_out`` retiming flops. In ``shift`` mode the input
+       stage flops behind ``in_*``.
+   * - ``tck``, ``clk``
+     - 17
+     - 46
+     - 17
+     - 1 synchronizer first stage, the 16 scan data pins behind the
+       ``scan_in`` lockup latches. In ``shift`` mode the ``out_*`` ports.
+   * - ``ring_clk``, ``tck``
+     - 0
+     - 19
+     - 0
+     - in ``shift`` mode the ring node's flops behind ``ring_in_*``
+   * - ``tck``, ``ring_clk``
+     - 0
+     - 17
+     - 0
+     - in ``shift`` mode the ``ring_out_*`` ports
+
+``make exceptions-report`` counts these from the timer's own paths and fails
+when an exception reaches an endpoint outside the kinds in the last column. A
+synchronizer first stage must be driven by exactly one flop, held data must
+come only from the registers that the handshake holds, a scan data pin is
+accepted only while case analysis holds its flop's scan enable at 0, and a
+reset port must stay inside its own domain. The scan data pins are there
+because the chains cross from one clock domain to another.
+
+Over the three modes the timer checks 185,395 endpoints, and 18,761 of them
+are under an exception (374 each in ``func`` and ``bist``, 18,013 in
+``shift``). Sign-off's record gives about 73,200 (73,140 in run r08), because
+it counts the endpoints
+of each exception on its own. The 17,700 endpoints of ``rst_n`` in ``shift``
+mode are counted four times there: the port's input delay is given on
+``clk``, so the crossing pair from ``clk`` to ``tck`` selects them too,
+although the port's own pair takes precedence.
+
+In ``shift`` mode the reset ports reach every flop of their domain on
+``tck``, and the constraints give them only the bound of half a ``tck``
+period, with no removal check. ``make exceptions-report`` times them as the
+tester drives them: it lifts the bound and the hold cut and gives each port
+the budget of the other ``tck`` inputs (0 to 25 ns after the mean ``tck``
+arrival). Recovery and removal are then met at every corner, and the target
+fails if one is not. The router's antenna diodes on the reset nets end paths
+in the timer but hold nothing, so they are not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - reset pins
+     - least recovery slack (slow)
+     - least removal slack (fast)
+   * - ``rst_n``
+     - 17,685
+     - 17.02 ns
+     - 0.024 ns
+   * - ``ring_rst_n``
+     - 141
+     - 19.57 ns
+     - 0.298 ns
+   * - ``trst_n``
+     - 56
+     - 19.16 ns
+     - 0.493 ns
+
+The least removal slack of ``rst_n`` is at ``u_core_reset_sync.stage[1]``.
+The 15 other endpoints of ``rst_n`` (clock gate enables and the ring node's
+synchronizer input) meet setup and hold with 0.21 ns or more.
+
 Sizing
 ======
 
-``TRACKERS`` is set from the first synthesis so that the block comes nearest
-110,000 cells; the counts for each value tried are in the README.
+The block was first planned at about 110,000 cells. That was an estimate made
+before the RTL existed, and the planned size is now the measured one: about
+129,000 cells with ``TRACKERS`` at 2, the least this specification allows.
+The RTL of the working tree on top of commit 0d00769 synthesizes to 129,148
+cells, 19 of them SRAM macros, at the slow corner and 7.692 ns. This is the
+same netlist that run r08 signed off.
+
+The table gives the cells of each unit from ``make synth-units`` on the same
+RTL. That run keeps each unit apart, so no logic is merged across their
+edges, and the units add up to 130,298. The counts include the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+   * - FFT (``ins_fft``)
+     - 49,321
+   * - canceller with two trackers (``ins_canceller``)
+     - 31,885
+   * - statistics (``ins_stats``)
+     - 19,631
+   * - impulse test (``ins_impulse``)
+     - 8,563
+   * - receive window (``ins_window``)
+     - 7,857
+   * - tracker allocator (``ins_alloc``)
+     - 5,325
+   * - output stage (``ins_output``)
+     - 2,220
+   * - symbol buffer (``ins_symbuf``)
+     - 1,941
+   * - register file and ring node (``ins_regs``, ``ins_ring``)
+     - 1,868
+   * - input stage (``ins_input``)
+     - 788
+   * - TAP, memory test sequencer, control, reset synchronizers and clock
+       muxes
+     - 465
+   * - top level
+     - 434
+   * - total
+     - 130,298
+
+The estimate fell short mainly on the multipliers. Each tracker forms ten
+16 x 16 products in every cycle (the rebuilt ingress, the turn of its
+amplitude and the error gradient), and the FFT has five twiddle multipliers
+of four products each. The FFT and the canceller hold 62% of the cells.
+
+Each further tracker adds about 16,000 cells. With ``TRACKERS`` at 3 the same
+synthesis gives 146,352 cells, and the canceller alone 47,873 (``TRACKERS``
+changed in a scratch copy of ``ins_pkg`` only).

@@ -52,6 +52,15 @@ proc pin_role {pin} {
   return [get_name [get_property $pin liberty_port]]
 }
 
+# The router's antenna diodes end paths in the timer but hold nothing, so
+# they are no endpoints of an exception
+proc antenna_pin {pin} {
+  if {[get_property $pin is_port]} {
+    return 0
+  }
+  return [expr {[get_name [get_property [get_property $pin instance] liberty_cell]] eq $::antenna_cell}]
+}
+
 proc start_name {pin} {
   set name [get_full_name $pin]
   if {[get_property $pin is_port]} {
@@ -131,6 +140,9 @@ foreach entry $recorded {
   foreach end [find_timing_paths -path_delay max {*}$selection -group_path_count 100000000 \
       -endpoint_path_count $path_cap -unique_paths_to_endpoint] {
     set pin [get_property $end endpoint]
+    if {[antenna_pin $pin]} {
+      continue
+    }
     set name [get_full_name $pin]
     set start [start_name [get_property $end startpoint]]
     if {$by_clock && $start in $port_exceptions} {
@@ -191,7 +203,7 @@ if {$mode eq "shift"} {
       set worst {}
       foreach end [path_ends -path_delay $side -from $port] {
         set pin [get_property $end endpoint]
-        if {([pin_role $pin] eq "RESET_B") != $reset} continue
+        if {[antenna_pin $pin] || ([pin_role $pin] eq "RESET_B") != $reset} continue
         incr count
         set slack [get_property $end slack]
         if {$slack < 0} {

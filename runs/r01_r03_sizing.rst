@@ -53,3 +53,6 @@ Open
 Cells by unit in r03 (synthesis, TRACKERS 2): fft 49,450, canceller 31,658,
 statistics 19,635, impulse 8,712, window 7,856, allocator 5,299, output
 4,813, symbol buffer 1,925, control and test about 3,000.
+
+The design specification (section Sizing) has since taken the measured size
+of about 129,000 cells as the plan, with the cells by unit of the present RTL.
