@@ -67,8 +67,6 @@ report_worst_slack -min
 remove_fillers
 global_route -start_incremental
 repair_timing -setup
-set eco_nets {}
-source flow/eco_upsize.tcl
 repair_timing -hold -hold_margin $hold_margin
 
 # Shift mode: scan_en is free and both root muxes pass tck, which the

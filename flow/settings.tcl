@@ -166,10 +166,6 @@ set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
 set eco_edits {}
 set eco_setup_margin 0.2
 
-# Endpoints whose worst paths get larger gates in the routing stage's repair,
-# where the filler pass that follows can still put decap beside them
-set eco_upsize_endpoints {u_symbuf.u_bank0.g_512x32.u_macro/B_MEN out_i[12]}
-
 # Local overrides for trial runs
 if {[info exists ::env(FLOW_SETTINGS)]} {
   source $::env(FLOW_SETTINGS)
