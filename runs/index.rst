@@ -109,6 +109,18 @@ and router DRC count start with the first routed run.
      - 
      - 
      - r09_mutants.rst
+   * - r10
+     - d9d6f0d
+     - sign-off slack checks of five layout trials; the kit's extra DRC
+       rules on the r08 GDS
+     - 
+     - +0.060
+     - 
+     - +0.110
+     - 
+     - 
+     - 
+     - r10_closure.rst
 
 runs/signoff.csv holds the figures of r08 as the sign-off tool wrote them
 with ``--record``; it is generated and is renewed the same way.
