@@ -642,9 +642,9 @@ Sizing
 The block was first planned at about 110,000 cells. That was an estimate made
 before the RTL existed, and the planned size is now the measured one: about
 129,000 cells with ``TRACKERS`` at 2, the least this specification allows.
-The RTL of the working tree on top of commit 0d00769 synthesizes to 129,148
-cells, 19 of them SRAM macros, at the slow corner and 7.692 ns. This is the
-same netlist that run r08 signed off.
+The RTL of release 1.0, unchanged since run r08, synthesizes to 129,148
+cells, 19 of them SRAM macros, at the slow corner and 7.692 ns, the same
+netlist that runs r08 and r11 signed off.
 
 The table gives the cells of each unit from ``make synth-units`` on the same
 RTL. That run keeps each unit apart, so no logic is merged across their
