@@ -137,9 +137,10 @@ impulse in every symbol and every macro accessed in every cycle. The macros'
 part is an upper bound (the notes on power and supply drop give how it was
 added).
 
-Leakage comes from ``make leakage`` on the r08 layout, with the same Liberty
-as sign-off and no activity. The decap cells (136,131 of sg13g2_decap_8 and
-26,815 of sg13g2_decap_4) are listed apart because at the fast corner they
+Leakage comes from ``make leakage`` on the r08 layout, rebuilt by the
+committed flow, with the same Liberty as sign-off and no activity. The decap
+cells (136,131 of sg13g2_decap_8 and 26,815 of sg13g2_decap_4) are listed
+apart because at the fast corner they
 leak more than all the logic.
 
 .. list-table::

@@ -520,8 +520,8 @@ Every exception in the constraints is a bound of ``set_max_delay
 paths. The resets have one pair for each port, and the crossings one pair for
 each direction between two clocks. There are no multicycle paths and no clock
 groups. The table gives the endpoints that each pair covers on the layout
-of release 1.0 (``make exceptions-report``, run r11), as the timer finds them
-in each mode (``tck`` stands for ``tck``,
+of run r08, rebuilt by the committed flow (``make exceptions-report``), as
+the timer finds them in each mode (``tck`` stands for ``tck``,
 ``tck_core`` and ``tck_ring`` in ``shift`` mode).
 
 .. list-table::
@@ -551,17 +551,17 @@ in each mode (``tck`` stands for ``tck``,
      - 3
      - as ``rst_n``. In ``shift`` mode the reset pins of the TAP.
    * - ``clk``, ``ring_clk``
-     - 57
+     - 49
      - 0
-     - 57
+     - 49
      - 2 synchronizer first stages, the 16 flops that take the held read
-       data, 39 scan data pins
+       data, 31 scan data pins
    * - ``ring_clk``, ``clk``
-     - 251
+     - 243
      - 0
-     - 251
+     - 243
      - 1 synchronizer first stage, the 211 register file flops that take the
-       held address, write data and write bit, 39 scan data pins
+       held address, write data and write bit, 31 scan data pins
    * - ``clk``, ``tck``
      - 40
      - 34
@@ -594,10 +594,9 @@ accepted only while case analysis holds its flop's scan enable at 0, and a
 reset port must stay inside its own domain. The scan data pins are there
 because the chains cross from one clock domain to another.
 
-Over the three modes the timer checks 185,395 endpoints, and 18,761 of them
-are under an exception (374 each in ``func`` and ``bist``, 18,013 in
-``shift``). Sign-off's record gives about 73,200 (73,140 in run r08), because
-it counts the endpoints
+Over the three modes the timer checks 185,393 endpoints, and 18,729 of them
+are under an exception (358 each in ``func`` and ``bist``, 18,013 in
+``shift``). Sign-off's record gives 73,140, because it counts the endpoints
 of each exception on its own. The 17,700 endpoints of ``rst_n`` in ``shift``
 mode are counted four times there: the port's input delay is given on
 ``clk``, so the crossing pair from ``clk`` to ``tck`` selects them too,
@@ -621,18 +620,18 @@ in the timer but hold nothing, so they are not counted.
      - least removal slack (fast)
    * - ``rst_n``
      - 17,685
-     - 17.02 ns
-     - 0.024 ns
+     - 17.73 ns
+     - 0.033 ns
    * - ``ring_rst_n``
      - 141
      - 19.57 ns
-     - 0.298 ns
+     - 0.251 ns
    * - ``trst_n``
      - 56
      - 19.16 ns
-     - 0.493 ns
+     - 0.351 ns
 
-The least removal slack of ``rst_n`` is at ``u_core_reset_sync.stage[1]``.
+The least removal slack of ``rst_n`` is at ``u_core_reset_sync.stage[0]``.
 The 15 other endpoints of ``rst_n`` (clock gate enables and the ring node's
 synchronizer input) meet setup and hold with 0.21 ns or more.
 
@@ -642,9 +641,9 @@ Sizing
 The block was first planned at about 110,000 cells. That was an estimate made
 before the RTL existed, and the planned size is now the measured one: about
 129,000 cells with ``TRACKERS`` at 2, the least this specification allows.
-The RTL of release 1.0, unchanged since run r08, synthesizes to 129,148
-cells, 19 of them SRAM macros, at the slow corner and 7.692 ns, the same
-netlist that runs r08 and r11 signed off.
+The RTL, unchanged since run r08, synthesizes to 129,148 cells, 19 of them
+SRAM macros, at the slow corner and 7.692 ns, the same netlist that run r08
+signed off.
 
 The table gives the cells of each unit from ``make synth-units`` on the same
 RTL. That run keeps each unit apart, so no logic is merged across their

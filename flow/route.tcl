@@ -59,7 +59,6 @@ puts "router violations: [detailed_route_num_drvs]"
 # inputs reads up to 0.15 ns worse than on the global routes. The fillers
 # make way for the new cells and come back before the changed nets are
 # routed again.
-source flow/via_rc.tcl
 extract_parasitics -for_timing -ext_model_file $rcx_rules
 report_wns
 report_tns

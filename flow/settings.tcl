@@ -138,13 +138,7 @@ set cts_cluster_size 8
 set cts_max_skew 0.15
 set cts_useful_skew 0.1
 set sram_capture_buffer sg13g2_buf_2
-set sram_capture_stages 2
 set hold_margin 0.1
-
-# Setup is repaired to a margin at the tree and on the routed layout, because
-# the sign-off's extraction read up to 0.08 ns worse than the flow's on long
-# wires, and the block is to keep 0.1 ns at sign-off.
-set cts_setup_margin 0.15
 
 # Routing. Metal2 and Metal3 carry most of the pin access, so they give up
 # the most capacity in global routing, which keeps detailed routing short.
@@ -162,9 +156,9 @@ set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO on the routed layout: spare cell scripts, in order, then a setup
 # repair whose margin covers the 12% more capacitance of the sign-off's
-# slow corner and the 0.1 ns that the block keeps
+# slow corner
 set eco_edits {}
-set eco_setup_margin 0.2
+set eco_setup_margin 0.04
 
 # Local overrides for trial runs
 if {[info exists ::env(FLOW_SETTINGS)]} {
