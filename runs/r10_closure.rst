@@ -88,19 +88,24 @@ make::
       fail capacitance/shift/slow_1p08V_125C: 2 pins over; worst
       rebuffer19356/Y 366.1 fF (at most 300), rebuffer1604/X 340.6 fF
 
-The resized cells' nets were not marked for the incremental router, which
-left one of them open, and the larger gates loaded two drivers past their
-limit. There was no time to mend both and run the checks again before the
-release run, so the upsizing was taken out (commit d9d6f0d) and the release
-takes trial 3.
+The upsizing was taken out first (commit d9d6f0d), on the reading that it
+had caused both faults, and the release run (r11) took trial 3. That run
+failed the same two checks on the same net and the same two drivers, so the
+upsizing was not their cause: they come from the changes of trials 1 and 2
+(capture flops held at the macro pins, the rebuilt reset trees, or the
+margins). ``rebuffer19356`` and ``rebuffer1604`` drive scan-enable pins,
+a network that is held constant in the functional mode, where the flow
+repairs, and is free only in shift mode. The open net ``_104024_`` joins
+five pins of logic cells. Neither cause was found in the time left, so the
+layout flow was set back to that of r08 (commit ac6adce), and main builds
+the r08 layout again.
 
-The setup margin of the release is therefore **+0.060 ns** at the slow
-corner in ``func`` and ``bist`` (``shift`` +0.36 ns), short of the +0.10 ns
-aimed at. It is set by one path, ``u_fft.f_first`` to the ``B_MEN`` pin of
-``u_symbuf.u_bank0``, and the next are ``out_i[12]`` at +0.100 ns and the
-``u_symbuf.u_bank3`` read captures at +0.110 ns. Trial 5 shows that the
-first two give way to larger gates. Doing it for good needs the upsizing to
-mark its nets for rerouting and to keep each driver within its load limit.
+The setup margin of main therefore stays **+0.024 ns** at the slow corner.
+The trials show what the layout can give once the two faults are mended:
++0.060 ns with trial 3, set by one path (``u_fft.f_first`` to the
+``B_MEN`` pin of ``u_symbuf.u_bank0``), and +0.108 ns with trial 5, where
+that path and ``out_i[12]`` get larger gates and the ``u_symbuf.u_bank3``
+read captures are left, at the SRAM's 6.9 ns from clock to output.
 
 The kit's extra DRC rules
 =========================
@@ -142,8 +147,8 @@ the whole layer still flags (3,697 on Metal2, 1,050 on Metal3, 140 on Metal4
 on the trial 2 layout). Metal2 to Metal4 then hold 40.1%, 41.2% and 45.5%,
 against the 35% minimum. The extra rules were **not** run again on the final
 GDS: the run takes about two hours on one core and did not fit beside the
-release run, which has to run alone. The main deck, density included, passes
-on the final GDS in the release run (r11).
+release run, which has to run alone. The release run (r11) ran the main
+deck, density included, on the GDS of trial 3 with the new fill.
 
 CI time
 =======
