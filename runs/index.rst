@@ -121,6 +121,18 @@ and router DRC count start with the first routed run.
      - 
      - 
      - r10_closure.rst
+   * - r11
+     - 23701c6
+     - release run, stopped after two checks failed (parasitics,
+       electrical)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r11_release.rst
 
 runs/signoff.csv holds the figures of r08 as the sign-off tool wrote them
 with ``--record``; it is generated and is renewed the same way.
