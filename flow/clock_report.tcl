@@ -10,35 +10,12 @@ file mkdir $report_dir
 # as the sign-off's corners do.
 if {[info exists ::env(CLOCK_STEP)] && $::env(CLOCK_STEP) eq "extract"} {
   read_db $build_dir/6_final.odb
-  set tech [ord::get_db_tech]
-  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-    [$tech findLayer $layer] setResistance $ohms
-  }
+  source flow/via_rc.tcl
   extract_parasitics -ext_model_file $rcx_rules
   write_spef $report_dir/${design}_typ.spef
 
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    set nominal [open $report_dir/${design}_typ.spef r]
-    set scaled [open $report_dir/${design}_$corner.spef.part w]
-    fconfigure $nominal -translation binary
-    fconfigure $scaled -translation binary
-    set found 0
-    while {[gets $nominal line] >= 0} {
-      if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
-        puts $scaled "*C_UNIT [format %.6g [expr {$value * $scale}]] $unit"
-        set found 1
-        break
-      }
-      puts $scaled $line
-    }
-    if {!$found} {
-      error "no C_UNIT line in $report_dir/${design}_typ.spef"
-    }
-    fcopy $nominal $scaled
-    close $nominal
-    close $scaled
-    file rename -force $report_dir/${design}_$corner.spef.part $report_dir/${design}_$corner.spef
-  }
+  source flow/spef_corners.tcl
+  write_corner_spefs $report_dir $design
   exit
 }
 
