@@ -18,7 +18,7 @@ clock-report: $(CLOCK_DIR)/clocks.csv
 exceptions-report: $(CLOCK_DIR)/exceptions.csv
 
 $(CLOCK_DIR)/.extract.sha: $(BUILD_DIR)/6_final.def FORCE
-	$(call checksums,$(BUILD_DIR)/6_final.odb flow/settings.tcl flow/clock_report.tcl)
+	$(call checksums,$(BUILD_DIR)/6_final.odb flow/settings.tcl flow/via_rc.tcl flow/spef_corners.tcl flow/clock_report.tcl)
 $(CLOCK_DIR)/.clocks.sha: $(BUILD_DIR)/6_final.def FORCE
 	$(call checksums,$(BUILD_DIR)/6_final.odb $(SDC_FILES) flow/settings.tcl flow/clock_report.tcl)
 $(CLOCK_DIR)/.exceptions.sha: $(BUILD_DIR)/6_final.def FORCE

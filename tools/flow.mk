@@ -103,7 +103,7 @@ synth-units:
 VIEW_DIR := $(BUILD_DIR)/views
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift bist
-VIEWS_INPUTS := $(BUILD_DIR)/6_final.def $(SDC_FILES) flow/settings.tcl flow/via_rc.tcl flow/abstract.tcl \
+VIEWS_INPUTS := $(BUILD_DIR)/6_final.def $(SDC_FILES) flow/settings.tcl flow/via_rc.tcl flow/spef_corners.tcl flow/abstract.tcl \
   flow/timing_model.tcl flow/export_sdc.tcl
 VIEW_SESSION_FILES := $(VIEW_DIR)/ins.lef $(VIEW_DIR)/ins.v $(VIEW_DIR)/ins_pg.v \
   $(foreach c,$(VIEW_CORNERS),$(VIEW_DIR)/ins_$(c).spef)
