@@ -214,3 +214,8 @@ it waits for the early check in this arrangement, so CI cannot reach the
 30-minute aim without a shorter routing check. Starting the sign-off layout
 step as soon as the ECO stage ends, beside the early check, would take off
 about 5 minutes more; that arrangement was not run.
+
+A second CI run, on commit ca2548a (the r08 layout again), passed all 11
+steps in 3,055 s. The machine was not idle then (views, clock and extraction
+sessions ran beside it for about 8 minutes), and its sign-off layout step
+took 2,456 s.
