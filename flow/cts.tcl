@@ -157,9 +157,12 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
-# Flops that take SRAM read data get their clock one buffer later. The read
-# path is the critical one, and its launch and capture part high in the tree,
-# where the derates cost more than the whole of its slack. Placement repair
+# Flops that take SRAM read data get their clock sram_capture_stages buffers
+# later. The read path is the critical one, and its launch and capture part
+# high in the tree, where the derates cost more than the whole of its slack.
+# The read data leaves the macro 6.9 ns after its clock at the slow corner,
+# and the flops sit at the macro's pins, so only the capture clock can move.
+# The paths from these flops have 0.7 ns or more to spare for it. Placement repair
 # has already put buffers and inverter pairs on some of these nets, so the
 # search walks back through them to the macro.
 proc sram_driven {net depth} {
@@ -193,14 +196,16 @@ foreach inst [$block getInsts] {
     dict lappend late_clocks [[$clock getNet] getName] [string map {[ \\[ ] \\]} [$inst getName]]/CLK
   }
 }
-dict for {net pins} $late_clocks {
-  insert_buffer -load_pins [get_pins $pins] -buffer_cell $sram_capture_buffer -buffer_name sram_capture -net_name sram_capture
+for {set stage 0} {$stage < $sram_capture_stages} {incr stage} {
+  dict for {net pins} $late_clocks {
+    insert_buffer -load_pins [get_pins $pins] -buffer_cell $sram_capture_buffer -buffer_name sram_capture -net_name sram_capture
+  }
 }
-puts "SRAM capture flops: [llength [concat {*}[dict values $late_clocks]]] on [dict size $late_clocks] clock nets, clocked one buffer later"
+puts "SRAM capture flops: [llength [concat {*}[dict values $late_clocks]]] on [dict size $late_clocks] clock nets, clocked $sram_capture_stages buffers later"
 
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -53,6 +53,19 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 repair_timing -setup -setup_margin $eco_setup_margin
+
+# Cells moved by hand, each by {dx dy} in um before legalisation, listed in
+# eco_moves with their reason; their nets are routed again with the rest
+set dbu [$block getDbUnitsPerMicron]
+foreach {name offset} $eco_moves {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no cell $name to move"
+  }
+  lassign [$inst getLocation] x y
+  lassign $offset dx dy
+  $inst setLocation [expr {$x + round($dx * $dbu)}] [expr {$y + round($dy * $dbu)}]
+}
 detailed_placement
 set changed 0
 foreach inst [$block getInsts] {

@@ -59,25 +59,63 @@ puts "router violations: [detailed_route_num_drvs]"
 # inputs reads up to 0.15 ns worse than on the global routes. The fillers
 # make way for the new cells and come back before the changed nets are
 # routed again.
+source flow/via_rc.tcl
 extract_parasitics -for_timing -ext_model_file $rcx_rules
 report_wns
 report_tns
 report_worst_slack -min
+set block [ord::get_db_block]
+set placed [dict create]
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
 remove_fillers
 global_route -start_incremental
 repair_timing -setup
+set eco_nets {}
+source flow/eco_upsize.tcl
 repair_timing -hold -hold_margin $hold_margin
 
 # Shift mode: scan_en is free and both root muxes pass tck, which the
 # functional constraints hide. Its hold paths (scan_en into the scan flops'
 # SCE pins) are repaired here, then the functional constraints come back.
+# The scan-enable tree is repaired electrically in this mode too, because the
+# functional constraints hold it constant and the repairs since placement
+# have left drivers on it over their capacitance limit.
 unset_case_analysis [get_ports {scan_mode scan_en}]
 read_sdc $shift_sdc_file
+repair_design -cap_margin $shift_cap_margin -slew_margin $shift_slew_margin
 repair_timing -hold -hold_margin $hold_margin
 delete_generated_clock [get_clocks {tck_core tck_ring}]
 unset_case_analysis [get_ports scan_mode]
 read_sdc $sdc_file
 detailed_placement
+
+# The wires of every net whose cells the repairs added, resized or moved are
+# taken out, so that the router wires them again to where their pins are now
+set changed 0
+set rerouted {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend rerouted [$net getName]
+    }
+  }
+}
+set rerouted [lsort -unique $rerouted]
+foreach name $rerouted {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL" && $wire ne ""} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "routing repair: $changed cells added, resized or moved, [llength $rerouted] nets to route again"
 global_route -end_incremental -congestion_report_file $build_dir/5_2_congestion_repair.rpt
 source flow/finish.tcl
 detailed_route -output_drc $build_dir/5_route_drc.rpt -verbose 1

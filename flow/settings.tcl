@@ -138,7 +138,19 @@ set cts_cluster_size 8
 set cts_max_skew 0.15
 set cts_useful_skew 0.1
 set sram_capture_buffer sg13g2_buf_2
+set sram_capture_stages 2
 set hold_margin 0.1
+
+# Electrical repair of the scan-enable tree in shift mode, in percent below
+# the Liberty limits: the sign-off's slow corner scales the extracted
+# capacitance by 1.12
+set shift_cap_margin 15
+set shift_slew_margin 10
+
+# Setup is repaired to a margin at the tree and on the routed layout, because
+# the sign-off's extraction read up to 0.08 ns worse than the flow's on long
+# wires, and the block is to keep 0.1 ns at sign-off.
+set cts_setup_margin 0.15
 
 # Routing. Metal2 and Metal3 carry most of the pin access, so they give up
 # the most capacity in global routing, which keeps detailed routing short.
@@ -156,9 +168,22 @@ set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO on the routed layout: spare cell scripts, in order, then a setup
 # repair whose margin covers the 12% more capacitance of the sign-off's
-# slow corner
+# slow corner and the 0.1 ns that the block keeps
 set eco_edits {}
-set eco_setup_margin 0.04
+set eco_setup_margin 0.2
+
+# Cells that the ECO moves, with their offsets in um. Net _104024_ is routed
+# with a via and four Metal2 segments meeting at the input of _215210_. The
+# flow's extraction connects the wire, but the sign-off's extraction of the
+# same wire from the DEF drops the Metal2 segment towards _215225_, so the net
+# reads open; routing it again gave the same point. Why that extractor drops
+# it is not known (another net with such a point extracts whole). _215210_
+# moves four sites to the right, off the driver's Metal2 track.
+set eco_moves {_215210_ {1.92 0}}
+
+# Endpoints whose worst paths get larger gates in the routing stage's repair,
+# where the filler pass that follows can still put decap beside them
+set eco_upsize_endpoints {u_symbuf.u_bank0.g_512x32.u_macro/B_MEN out_i[12]}
 
 # Local overrides for trial runs
 if {[info exists ::env(FLOW_SETTINGS)]} {
