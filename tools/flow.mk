@@ -16,8 +16,9 @@ PLACE_INPUTS := $(BUILD_DIR)/2_floorplan.def $(SDC_FILES) flow/settings.tcl flow
   scripts/check_floorplan.py
 IR_INPUTS := $(BUILD_DIR)/3_place.def flow/settings.tcl flow/ir.tcl flow/ir_summary.py
 CTS_INPUTS := $(BUILD_DIR)/3_place.def $(SDC_FILES) flow/settings.tcl flow/rc.tcl flow/cts.tcl
-ROUTE_INPUTS := $(BUILD_DIR)/4_cts.def $(SDC_FILES) flow/settings.tcl flow/rc.tcl flow/route.tcl flow/finish.tcl
-ECO_INPUTS := $(BUILD_DIR)/5_route.def $(SDC_FILES) flow/settings.tcl flow/rc.tcl flow/eco_extract.tcl flow/eco.tcl \
+ROUTE_INPUTS := $(BUILD_DIR)/4_cts.def $(SDC_FILES) flow/settings.tcl flow/rc.tcl flow/route.tcl flow/finish.tcl \
+  flow/via_rc.tcl flow/eco_upsize.tcl
+ECO_INPUTS := $(BUILD_DIR)/5_route.def $(SDC_FILES) flow/settings.tcl flow/rc.tcl flow/via_rc.tcl flow/eco_extract.tcl flow/eco.tcl \
   flow/finish.tcl
 GDS_INPUTS := $(BUILD_DIR)/6_final.def flow/gds.py
 
