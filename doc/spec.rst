@@ -520,7 +520,7 @@ Every exception in the constraints is a bound of ``set_max_delay
 paths. The resets have one pair for each port, and the crossings one pair for
 each direction between two clocks. There are no multicycle paths and no clock
 groups. The table gives the endpoints that each pair covers on the layout
-of run r08, rebuilt by the committed flow (``make exceptions-report``), as
+of run r12, rebuilt by the committed flow (``make exceptions-report``), as
 the timer finds them in each mode (``tck`` stands for ``tck``,
 ``tck_core`` and ``tck_ring`` in ``shift`` mode).
 
@@ -551,17 +551,17 @@ the timer finds them in each mode (``tck`` stands for ``tck``,
      - 3
      - as ``rst_n``. In ``shift`` mode the reset pins of the TAP.
    * - ``clk``, ``ring_clk``
-     - 49
+     - 57
      - 0
-     - 49
+     - 57
      - 2 synchronizer first stages, the 16 flops that take the held read
-       data, 31 scan data pins
+       data, 39 scan data pins
    * - ``ring_clk``, ``clk``
-     - 243
+     - 251
      - 0
-     - 243
+     - 251
      - 1 synchronizer first stage, the 211 register file flops that take the
-       held address, write data and write bit, 31 scan data pins
+       held address, write data and write bit, 39 scan data pins
    * - ``clk``, ``tck``
      - 40
      - 34
@@ -594,10 +594,20 @@ accepted only while case analysis holds its flop's scan enable at 0, and a
 reset port must stay inside its own domain. The scan data pins are there
 because the chains cross from one clock domain to another.
 
-Over the three modes the timer checks 185,393 endpoints, and 18,729 of them
-are under an exception (358 each in ``func`` and ``bist``, 18,013 in
-``shift``). Sign-off's record gives 73,140, because it counts the endpoints
-of each exception on its own. The 17,700 endpoints of ``rst_n`` in ``shift``
+In ``func`` and ``bist`` mode the reset ports' hold cut lies inside one
+clock, since each port reaches only its own synchronizer. It is safe because
+a synchronizer clears at once with its port and releases only at a clock
+edge, once the port was already high at the edge before, so a removal miss
+at the first stage moves the release by one cycle at most. A probe bound into
+every synchronizer checks exactly that in each run of the project's
+simulator (tb/ins_rtl_probes.sv), and fails a run in which a synchronizer
+saw no release. A copy of the synchronizer that releases at the first edge
+failed the ``ring_tap`` run with this probe alone.
+
+Over the three modes the timer checks 185,395 endpoints, and 18,761 of them
+are under an exception (374 each in ``func`` and ``bist``, 18,013 in
+``shift``). Summed over each exception's own selection, as sign-off's
+record counts them, they are 73,204. The 17,700 endpoints of ``rst_n`` in ``shift``
 mode are counted four times there: the port's input delay is given on
 ``clk``, so the crossing pair from ``clk`` to ``tck`` selects them too,
 although the port's own pair takes precedence.
@@ -620,20 +630,20 @@ in the timer but hold nothing, so they are not counted.
      - least removal slack (fast)
    * - ``rst_n``
      - 17,685
-     - 17.73 ns
-     - 0.033 ns
+     - 17.02 ns
+     - 0.029 ns
    * - ``ring_rst_n``
      - 141
-     - 19.57 ns
-     - 0.251 ns
+     - 19.56 ns
+     - 0.298 ns
    * - ``trst_n``
      - 56
-     - 19.16 ns
-     - 0.351 ns
+     - 19.15 ns
+     - 0.493 ns
 
-The least removal slack of ``rst_n`` is at ``u_core_reset_sync.stage[0]``.
+The least removal slack of ``rst_n`` is at ``u_core_reset_sync.stage[1]``.
 The 15 other endpoints of ``rst_n`` (clock gate enables and the ring node's
-synchronizer input) meet setup and hold with 0.21 ns or more.
+synchronizer input) meet setup and hold with 0.157 ns or more.
 
 Sizing
 ======

@@ -121,6 +121,80 @@ module ins_fill_probe (
 
 endmodule
 
+// The constraints cut hold from the reset ports. In functional mode each
+// port reaches only its synchronizer, which must assert with the port and
+// release only at a clock edge once the port was already high at the edge
+// before, so a removal miss at the first stage moves the release by one
+// cycle at most.
+module ins_reset_probe (
+  input logic clk,
+  input logic rst_in_n,
+  input logic scan_mode,
+  input logic rst_out_n
+);
+
+  string name = "";
+  int releases = 0;
+
+  initial begin
+    ins_watch::probes_found = 1'b1;
+    name = ins_watch::unit_name($sformatf("%m"), 1);
+  end
+
+  realtime last_edge = -1.0;
+  realtime edge_before = -1.0;
+  realtime port_release = -1.0;
+  bit armed = 1'b0;
+  logic last_out = 1'bx;
+
+  always @(posedge clk) begin
+    edge_before = last_edge;
+    last_edge = $realtime;
+  end
+
+  // Rises are checked only after a reset seen in functional mode, since the
+  // output is unknown or drawn at random before the first one.
+  always @(rst_in_n or scan_mode) begin
+    if (scan_mode !== 1'b0) begin
+      armed = 1'b0;
+    end else if (rst_in_n === 1'b0) begin
+      armed = 1'b1;
+    end
+    if (rst_in_n === 1'b1) begin
+      port_release = $realtime;
+    end
+  end
+
+  // The flops clear through a nonblocking update and the mux follows, so
+  // the check is deferred until the time step has settled.
+  always @(rst_in_n or rst_out_n or scan_mode) begin
+    assert #0 (scan_mode !== 1'b0 || rst_in_n !== 1'b0 || rst_out_n === 1'b0)
+    else ins_watch::fail($sformatf("%s: rst_out_n is %b while rst_in_n is low", name, rst_out_n));
+  end
+
+  // release edge
+  always @(rst_out_n) begin
+    if (armed && scan_mode === 1'b0 && rst_out_n === 1'b1 && last_out !== 1'b1) begin
+      releases++;
+      if (last_edge != $realtime) begin
+        ins_watch::fail($sformatf("%s: rst_out_n rises between clock edges", name));
+      end else if (edge_before < 0.0 || port_release > edge_before) begin
+        ins_watch::fail($sformatf("%s: rst_out_n rises at the first clock edge after rst_in_n", name));
+      end else if (releases == 1) begin
+        $display("NOTE %s: reset release checked", name);
+      end
+    end
+    last_out = rst_out_n;
+  end
+
+  final begin
+    if (releases == 0) begin
+      ins_watch::fail($sformatf("%s: no reset release checked in functional mode", name));
+    end
+  end
+
+endmodule
+
 bind sg13g2_slgcp_1 ins_gate_probe u_probe (.CLK (CLK), .GATE (GATE), .GCLK (GCLK));
 
 bind ins_sram_1p ins_collar_probe u_probe (.clk (clk), .rst_n (rst_n), .request (en), .block (block));
@@ -130,4 +204,8 @@ bind ins_sram_2p ins_collar_probe u_probe (.clk (clk), .rst_n (rst_n), .request 
 bind ins_symbuf ins_fill_probe u_probe (
   .clk (clk), .rst_n (rst_n), .take_tick (take_tick), .first (f_first), .tick_read (tick_read),
   .tick_address (tick_address)
+);
+
+bind ins_reset_sync ins_reset_probe u_probe (
+  .clk (clk), .rst_in_n (rst_in_n), .scan_mode (scan_mode), .rst_out_n (rst_out_n)
 );
