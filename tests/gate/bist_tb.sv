@@ -11,6 +11,29 @@ module bist_tb;
   localparam longint TEST_CYCLES = 20000;
   localparam int POLL_CYCLES = 500;
   localparam int MACROS = 19;
+
+  // macro of each fail bit
+  localparam string MACRO_NAMES [MACROS] = '{
+    "u_fft.u_delay1024_a.g_512x32.u_macro",
+    "u_fft.u_delay1024_b.g_512x32.u_macro",
+    "u_fft.u_delay512.g_512x32.u_macro",
+    "u_fft.u_delay256.g_256x32.u_macro",
+    "u_fft.u_delay128.g_256x32.u_macro",
+    "u_fft.u_delay64.g_256x32.u_macro",
+    "u_symbuf.u_bank0.g_512x32.u_macro",
+    "u_symbuf.u_bank1.g_512x32.u_macro",
+    "u_symbuf.u_bank2.g_512x32.u_macro",
+    "u_symbuf.u_bank3.g_512x32.u_macro",
+    "u_output.u_flags.g_256x16.u_macro",
+    "u_stats.u_bank0.u_mv.g_512x64.u_macro",
+    "u_stats.u_bank1.u_mv.g_512x64.u_macro",
+    "u_stats.u_bank2.u_mv.g_512x64.u_macro",
+    "u_stats.u_bank3.u_mv.g_512x64.u_macro",
+    "u_stats.u_bank0.u_pp.g_512x32.u_macro",
+    "u_stats.u_bank1.u_pp.g_512x32.u_macro",
+    "u_stats.u_bank2.u_pp.g_512x32.u_macro",
+    "u_stats.u_bank3.u_pp.g_512x32.u_macro"
+  };
   localparam int STATUS_REFUSED = 21;
   localparam int STATUS_RUNNING = 20;
   localparam int STATUS_DONE = 19;
@@ -110,7 +133,7 @@ module bist_tb;
     $display("MBIST_STATUS %b after %0d cycles: refused %b, running %b, done %b", status,
              clk_count - start, status[STATUS_REFUSED], status[STATUS_RUNNING], status[STATUS_DONE]);
     for (int macro = 0; macro < MACROS; macro++) begin
-      $display("  fail[%0d] = %b", macro, status[macro]);
+      $display("  fail[%0d] = %b  %s", macro, status[macro], MACRO_NAMES[macro]);
     end
     if (status[STATUS_DONE] !== 1'b1) begin
       $display("memory test not done within %0d cycles", TEST_CYCLES);
