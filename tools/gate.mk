@@ -4,6 +4,7 @@
 
 NETLIST ?= build/ins/3_place.v
 GATE_DIR ?= build/gate
+BIST_MACROS := 19
 GATE_SEED ?= 1
 PYTHON ?= python3
 
@@ -63,7 +64,7 @@ scan-check: | $(GATE_DIR)
 bist-check: | $(GATE_DIR)
 	printf '%s\n' +define+FUNCTIONAL $(GATE_MODELS) $(NETLIST) tests/gate/bist_tb.sv > $(GATE_DIR)/bist.f
 	@$(GATE_NETLIST_SIM) -f $(GATE_DIR)/bist.f --top bist_tb > $(GATE_DIR)/bist.log 2>&1; \
-	grep -m 1 "^MBIST_STATUS" $(GATE_DIR)/bist.log; \
+	grep -m 1 -A $(BIST_MACROS) "^MBIST_STATUS" $(GATE_DIR)/bist.log; \
 	$(call gate_verdict,$(GATE_DIR)/bist.log,BIST,bist-check)
 
 xcheck-rtl: | $(GATE_DIR)
