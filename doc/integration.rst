@@ -10,9 +10,9 @@ flat hard block on IHP SG13G2, 5600 x 1400 um, with 19 SRAM macros inside.
 
 These notes give what the chip around the block must provide and what the
 hand-off views hold. The ports and registers are in the interface
-specification. The signed-off layout is that of run r08 (commit cb225a4,
-rebuilt from synthesis), and the views below were written from it by
-``make views``.
+specification. The signed-off layout is that of run r12 (rebuilt from
+synthesis by the committed flow), and the views below were written from it
+by ``make views``.
 
 Placement and pins
 ==================
@@ -23,7 +23,7 @@ pins sit on the west edge.
 Every signal pin is a 0.2 x 0.72 um shape on the outline, on Metal4 on the
 north and south edges and on Metal3 on the west edge. The bits of a bus are
 not in order along the edge, so the table gives the span that each group
-takes. The position of every pin is in the LEF (``make views``, r08 layout),
+takes. The position of every pin is in the LEF (``make views``, r12 layout),
 which is committed as views/ins.lef.
 
 .. list-table::
@@ -76,7 +76,8 @@ leave out").
 Keep-out
 ========
 
-The block's fill reaches its outline. In the r08 GDS the fill of Activ,
+The block's fill reaches its outline. In the r08 GDS (the keep-out was
+not measured again on later layouts) the fill of Activ,
 GatPoly, Metal1 to Metal5 and TopMetal2 touches the outline on the south
 edge, and on the west edge for every layer but GatPoly, and comes within 1
 to 6 um of it on the north and east edges. Inside the outline the block's
@@ -123,23 +124,23 @@ top of it.
      - value
      - source
    * - power at the peak workload (typical corner)
-     - 382.4 mW, of which 194.5 mW in the macros
-     - sign-off power check, run r08
+     - 382.3 mW, of which 194.5 mW in the macros
+     - sign-off power check, run r12
    * - current at the peak, per tap and rail
      - 53 mA (319 mA in all)
-     - r08 power at 1.2 V over six taps
+     - r12 power at 1.2 V over six taps
    * - static drop at the peak, with the six taps
-     - 0.615% on VDD, 0.607% on VSS (limit 1.6%)
-     - sign-off ir check, run r08
+     - 0.555% on VDD, 0.622% on VSS (limit 1.6%)
+     - sign-off ir check, run r12
 
 The peak workload is a full-rate stream with every tracker locked, an
 impulse in every symbol and every macro accessed in every cycle. The macros'
 part is an upper bound (the notes on power and supply drop give how it was
 added).
 
-Leakage comes from ``make leakage`` on the r08 layout, rebuilt by the
+Leakage comes from ``make leakage`` on the r12 layout, rebuilt by the
 committed flow, with the same Liberty as sign-off and no activity. The decap
-cells (136,131 of sg13g2_decap_8 and 26,815 of sg13g2_decap_4) are listed
+cells (137,472 of sg13g2_decap_8 and 24,329 of sg13g2_decap_4) are listed
 apart because at the fast corner they
 leak more than all the logic.
 
@@ -151,17 +152,17 @@ leak more than all the logic.
      - macros (uW)
      - decap cells (uW)
    * - slow (1.08 V, 125 C)
-     - 201.7
+     - 201.9
      - 32.4
      - 29.5
    * - typical (1.2 V, 25 C)
-     - 155.1
+     - 155.2
      - 5.2
-     - 118.3
+     - 118.4
    * - fast (1.32 V, -40 C)
-     - 523.2
+     - 523.6
      - 13.5
-     - 439.2
+     - 439.5
 
 The kit has no fast corner at high temperature, so none of these three is
 the chip's worst case for standby power.
@@ -195,7 +196,7 @@ then reaches those trees after the TAP's own branch (``tck_core`` and
 The block's port budgets count from the mean arrival of each clock at its
 registers. The timing models carry the insertion delays as clock tree arcs
 of each clock pin, so the chip's tree builder can balance its own registers
-against them. The insertion delays and skews of the r08 layout follow.
+against them. The insertion delays and skews of the r12 layout follow.
 
 .. include:: clock_tree.rst
 
@@ -254,7 +255,7 @@ Scan
 ----
 
 The block has full scan with 16 chains, stitched by location after the first
-placement. In the final netlist (r08) they hold 17,851 scan flops. The TAP's
+placement. In the final netlist (r12) they hold 17,851 scan flops. The TAP's
 own flops, the retiming flops and the spare flops are not on a chain.
 
 .. list-table::
@@ -279,7 +280,7 @@ own flops, the retiming flops and the spare flops are not on a chain.
 
 The figures come from tracing the chains in the final netlist (the trace of
 ``make scan-check``), and the gate-level shift runs through all 16 chains
-passed on the r08 netlist.
+passed on the r12 netlist.
 
 ``scan_mode`` is a static test-mode select. The chip holds it low in every
 functional and memory test use, and high for the whole of a scan test. While
@@ -322,7 +323,7 @@ the chip's TAP, which owns the pin, retimes it to the falling edge.
        out 22 bits. Repeat until done reads 1.
      - Bits leave low bit first: the fail bits of macros 0 to 18, then
        done, running and refused (bits 19, 20 and 21). The test takes
-       about 10,500 ``clk`` cycles (10,513 on the r08 netlist, 81 us).
+       about 10,500 ``clk`` cycles (10,513 on the r12 netlist, 81 us).
    * - 4
      - Write ``CTRL.enable`` = 1 when traffic is to resume.
      - The core has cleared its memories after the test, as after a reset.
@@ -394,7 +395,7 @@ What the views leave out
 
 * The timing models hold only the port arcs and the clock insertion
   delays. Paths inside the block are not in them. They were signed off in
-  r08 with 24 ps of setup and 104 ps of hold margin.
+  r12 with 113 ps of setup and 110 ps of hold margin.
 * The models leave out the exceptions that name an end point, which are the
   bounds and hold exceptions between the three asynchronous clocks. The
   chip must treat ``clk``, ``ring_clk`` and ``tck`` as asynchronous, as the
@@ -406,11 +407,11 @@ What the views leave out
   at the slow corner misses setup by 0.15 ns (r08 layout, sign-off's
   extraction, timed in a session of our own), which no model can show. The
   chip must be timed with the release that the block was signed off with.
-* The SPEF comes from the layout tool's own extraction, which gives 3.6%
-  more wire capacitance in all than the extraction that sign-off runs. Flat
-  timing with it is slightly pessimistic: the worst path inside the block
-  at the slow corner reads -0.004 ns with it (the timing model session of
-  ``make views``), against +0.024 ns in sign-off (r08).
+* The SPEF comes from the layout tool's own extraction, with the cut
+  resistances of the technology LEF, not from the extraction that sign-off
+  runs. The worst path inside the block at the slow corner reads +0.114 ns
+  with it (the slow timing model session of ``make views``, r12 layout),
+  against +0.113 ns in sign-off (r12).
 * The LEF leaves TopMetal2 open, but the GDS has TopMetal2 fill over the
   whole block (8 um squares at a 14 um pitch, 33% of the area, layer 134
   datatype 22). The chip must take that fill out wherever it routes over

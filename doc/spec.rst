@@ -606,8 +606,8 @@ failed the ``ring_tap`` run with this probe alone.
 
 Over the three modes the timer checks 185,395 endpoints, and 18,761 of them
 are under an exception (374 each in ``func`` and ``bist``, 18,013 in
-``shift``). Summed over each exception's own selection, as sign-off's
-record counts them, they are 73,204. The 17,700 endpoints of ``rst_n`` in ``shift``
+``shift``). Summed over each exception's own selection they are 73,204
+by this report and 73,210 in sign-off's record (r12). The 17,700 endpoints of ``rst_n`` in ``shift``
 mode are counted four times there: the port's input delay is given on
 ``clk``, so the crossing pair from ``clk`` to ``tck`` selects them too,
 although the port's own pair takes precedence.

@@ -134,5 +134,18 @@ and router DRC count start with the first routed run.
      - 
      - r11_release.rst
 
-runs/signoff.csv holds the figures of r08 as the sign-off tool wrote them
+   * - r12
+     - 840d343
+     - closure layout, whole sign-off with ``--record``: SIGNOFF PASS,
+       goals included
+     - 159,643 (without macros, diodes, fill and decap)
+     - +0.113
+     - 0
+     - +0.110
+     - 0
+     - 0
+     - 2.48 cells, 7.84 die
+     - r12_closure.rst
+
+runs/signoff.csv holds the figures of r12 as the sign-off tool wrote them
 with ``--record``; it is generated and is renewed the same way.
