@@ -2,15 +2,18 @@
 Release 1.0
 ============
 
-Release 1.0 is to be Coelacanth-INS as the chip team takes it at tape-in
-freeze. It has not been made yet. Its run, r11 (runs/r11_release.rst), was
-made from a clean checkout of commit 23701c6 under the release bars, and
-failed two checks: one net was left open (``parasitics``) and two
-scan-enable drivers exceed 300 fF in shift mode (``electrical``). The layout
-flow was then set back to that of run r08, which the whole sign-off passed,
-so the views that ``make views`` builds at the present commit are those of
-the r08 layout. Release 1.0 needs a layout with the closure changes of
-runs/r10_closure.rst and both faults mended, and a release run that passes.
+Release 1.0 is Coelacanth-INS as the chip team takes it at tape-in freeze,
+made at commit e8ac822. Its run, r13 (runs/r13_release.rst), started from a
+clean checkout of that commit with an empty build folder. ``make signoff
+SIGNOFF_ARGS=--release`` rebuilt the layout from synthesis and every view,
+and the sign-off tool gave ``SIGNOFF PASS`` under the release bars, which
+allow nothing open. The project's own checks passed after it, among them
+the memory test on the final netlist with every macro's fail bit named.
+
+The layout is the closure layout of run r12, whose whole sign-off run with
+``--record`` wrote the figures in runs/signoff.csv that the release run was
+compared with. Its slow-corner setup margin is +0.113 ns and its hold
+margin +0.110 ns, in every mode.
 
 Contents
 ========
@@ -18,8 +21,9 @@ Contents
 ``make views`` builds the hand-off set from the final layout into
 build/ins/views/, and ``make views-manifest`` lists every file with its size
 and SHA-256, so that the chip team can check the files it receives. The
-manifest of the release run's views is in its record. Only the LEF and the Liberty models are
-committed (views/).
+manifest of the release run's views is in its record. Only the LEF and the
+Liberty models are committed (views/), and the release run checked that
+they equal the ones it built.
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +45,7 @@ committed (views/).
    * - constraints of each mode
      - ins_func.sdc, ins_shift.sdc, ins_bist.sdc
    * - sign-off record
-     - runs/signoff.csv (run r08), the run record of the release
+     - runs/signoff.csv (run r12) and the record of the release run (r13)
 
 The integration notes (doc/integration.rst) give the pins, supply taps,
 clocks, resets, scan, memory test, power, keep-out and what the views leave
@@ -50,27 +54,27 @@ out.
 Known weaknesses
 ================
 
-* Release 1.0 failed its run (r11): the closure layout left one net open
-  and two scan-enable drivers over 300 fF in shift mode. The flow is back at
-  r08's, so the setup margin stays +0.024 ns at the slow corner; the trials
-  that reached +0.060 and +0.108 ns are in runs/r10_closure.rst.
+* The kit's extra DRC rules were not run on the release GDS. They ran once,
+  on the r08 GDS (r10), where every marker was in the block's own Metal2 to
+  Metal4 fill, and the fill generator was fixed at the cause.
+* The sign-off extraction read one net (``_104024_``) as open although its
+  wire reaches every pin. A cell moved in the ECO stage mends it, but the
+  cause is not known (r12).
 * Four mutants survive (r09). Tracker 0's clock gate held open and
   ``REFUSED_COUNT`` saturation are caught only in the project's simulator,
   because the sign-off bench may not reach into the design. Bank 3's collar
   releasing its enables a cycle early and the symbol buffer's ``framed`` are
   shown unreachable by bench probes and by reading the RTL, not by a proof.
-* The kit's extra DRC rules ran once, on the r08 GDS (r10). Every marker was
-  in the block's own Metal2 to Metal4 fill, and the fill generator was fixed
-  at the cause, but the extra rules were not run again.
 * The layout flow times with the kit's standard cell Liberty (release 0.1.4)
-  and sign-off with the flow platform's copy (0.1.3); with 0.1.4 the r08
-  layout misses setup at the slow corner by 0.15 ns (doc/integration.rst).
-* The reset ports' hold cut lies inside one clock in ``func`` and ``bist``.
-  The exception report shows that it reaches only each port's own
-  synchronizer and bypass mux, but no proof or bench assertion for it exists.
+  and sign-off with the flow platform's copy (0.1.3). With 0.1.4 the r08
+  layout missed setup at the slow corner by 0.15 ns, which was not measured
+  again on the release layout. The chip must be timed with 0.1.3.
+* The reset ports' hold cut inside one clock rests on a probe in the
+  project's simulator, not on a proof.
 * The GDS carries TopMetal2 fill over the block while the LEF leaves that
-  layer to the chip, and the 3 um keep-out was measured, not checked.
+  layer to the chip, and the 3 um keep-out was measured on the r08 GDS, not
+  checked.
 * The block is about 17% over the first planned size; the specification's
-  sizing section now gives the measured 129,148 cells.
+  sizing section gives the measured 129,148 cells.
 * The sign-off routing check skips some enclosure rules of the LEF and holds
-  nets with a non-default rule to the LEF's spacing (its own notes in r08).
+  nets with a non-default rule to the LEF's spacing (its own notes).
