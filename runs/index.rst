@@ -147,5 +147,17 @@ and router DRC count start with the first routed run.
      - 2.48 cells, 7.84 die
      - r12_closure.rst
 
+   * - r13
+     - e8ac822
+     - release run of 1.0 from a clean checkout, ``--release``: SIGNOFF PASS
+     - 159,643
+     - +0.113
+     - 0
+     - +0.110
+     - 0
+     - 0
+     - 2.48 cells, 7.84 die
+     - r13_release.rst
+
 runs/signoff.csv holds the figures of r12 as the sign-off tool wrote them
 with ``--record``; it is generated and is renewed the same way.
