@@ -113,7 +113,40 @@ Not run or not checked
 
 * The kit's extra DRC rules (see r12).
 * The project's equivalence check of the routed netlist is not part of
-  ``make signoff``; CI runs it.
+  ``make signoff``. CI runs it (below).
+
+CI on the release
+=================
+
+``.ci/run`` on a clean clone of commit fde0c97 (the release commit plus the
+README and release notes), with an empty HOME, alone on the machine, passed
+all 11 steps in 2,504 s (41 minutes 45 seconds), among them the equivalence
+of the routed netlist with the RTL (``equiv-final``, 41 s) and the sign-off
+tool's layout checks (``signoff-layout``, 1,891 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time (s)
+   * - signoff-ci
+     - 683
+   * - place
+     - 55
+   * - early
+     - 556
+   * - eco
+     - 260
+   * - final-check
+     - 14
+   * - signoff-layout
+     - 1,891
+   * - equiv-final
+     - 41
+   * - gate-checks-final
+     - 13
+   * - model-test, vectors-check, floorplan-check
+     - 1, 2, 2
 
 Views
 =====
