@@ -23,7 +23,6 @@ Report lines
 ::
 
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  rebuilt      7 of 7 items passed, 1 s
     PASS  design       14 of 14 items passed, 4 s
     PASS  size         2 of 2 items passed, 35 s
@@ -64,8 +63,9 @@ Report lines
     synth_cells=1.2913e+05 cell_area_um2=2.4763e+06 wire_length_um=8.1091e+06
     bench_bin_rate_pct=100 excepted_endpoints=73210
 
-The lock check does not apply in a clone that stands alone, because the
-locked limits it compares with are kept outside the repository. It passed
+The lock check was not applicable in the clone (its report line, left out
+above, names where the tool looks for the lock), because the locked limits
+it compares with are kept outside the repository. It passed
 in r12, in the working tree, on the same limits file.
 
 Static drop at the peak workload: 0.56% on VDD and 0.62% on VSS (ir check).
