@@ -13,6 +13,8 @@
 #   make signoff-layout  the sign-off tool's layout and timing checks, routed
 #   make views        hand-off views of the final layout (tools/flow.mk)
 #   make views-update copy the LEF and Liberty views into views/
+#   make edge-clearance  distance from the outline to each layer's shapes, GDS
+#   make liberty-compare  worst slacks with the kit's and the platform's Liberty
 #   make picture      the final layout's cells coloured by unit (RUN names the run)
 #   make signoff      the whole sign-off run on the final layout
 #
@@ -35,10 +37,10 @@ include tools/flow.mk
 -include tools/gate.mk
 -include tools/clock.mk
 
-.PHONY: picture views-update help vectors vectors-check model-test signoff-bench signoff-ci signoff-layout gate-checks-final mutants early floorplan-check final-check ci signoff
+.PHONY: picture views-update edge-clearance help vectors vectors-check model-test signoff-bench signoff-ci signoff-layout gate-checks-final mutants early floorplan-check final-check ci signoff
 
 help:
-	@sed -n '3,19p' Makefile
+	@sed -n '3,21p' Makefile
 
 vectors:
 	$(PYTHON) model/gen_cases.py
@@ -79,6 +81,10 @@ floorplan-check: $(BUILD_DIR)/3_place.def
 
 final-check: $(BUILD_DIR)/6_final.def
 	$(PYTHON) scripts/check_final.py $(BUILD_DIR)/6_final.def
+
+# distance from the outline to the nearest shape of each layer, by edge
+edge-clearance: $(BUILD_DIR)/6_final.gds
+	$(PYTHON) scripts/edge_clearance.py $(BUILD_DIR)/6_final.gds --top ins
 
 # picture for the README and the run records
 RUN ?= final
