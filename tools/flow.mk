@@ -165,3 +165,23 @@ $(BUILD_DIR)/.leakage.sha: $(BUILD_DIR)/6_final.def FORCE
 
 $(BUILD_DIR)/leakage_%.rpt: $(BUILD_DIR)/.leakage.sha
 	VIEW_CORNER=$* STAGE_LOG=leakage_$* BUILD_DIR=$(BUILD_DIR) PNR="$(LAYPNR)" flow/run.sh leakage
+
+# Worst setup and hold slack of the final layout in each mode at the slow and
+# fast corners, once with the kit's standard cell Liberty and once with the
+# flow platform's copy that sign-off reads, both on the same parasitics: by
+# default sign-off's, from a whole sign-off run (SIGNOFF_PARASITICS)
+COMPARE_DIR ?= $(BUILD_DIR)/liberty_compare
+SIGNOFF_PARASITICS ?= build/signoff/ins/parasitics
+COMPARE_SPEF_slow ?= $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef
+COMPARE_SPEF_fast ?= $(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef
+COMPARE_SESSIONS := $(foreach m,func shift bist,$(foreach c,slow fast,$(foreach l,kit platform,$(m)_$(c)_$(l))))
+
+.PHONY: liberty-compare
+liberty-compare: $(foreach s,$(COMPARE_SESSIONS),$(COMPARE_DIR)/$(s).txt)
+	@cat $^
+
+$(COMPARE_DIR)/%.txt: $(BUILD_DIR)/6_final.odb flow/liberty_compare.tcl
+	COMPARE_MODE=$(word 1,$(subst _, ,$*)) COMPARE_CORNER=$(word 2,$(subst _, ,$*)) \
+	  COMPARE_LIBERTY=$(word 3,$(subst _, ,$*)) COMPARE_DIR=$(COMPARE_DIR) STAGE_LOG=liberty_compare_$* \
+	  COMPARE_SPEF=$(COMPARE_SPEF_$(word 2,$(subst _, ,$*))) \
+	  BUILD_DIR=$(BUILD_DIR) PNR="$(LAYPNR)" flow/run.sh liberty_compare
