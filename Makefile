@@ -13,6 +13,7 @@
 #   make signoff-layout  the sign-off tool's layout and timing checks, routed
 #   make views        hand-off views of the final layout (tools/flow.mk)
 #   make views-update copy the LEF and Liberty views into views/
+#   make drc-extra    the kit's extra DRC rules on the final GDS, by rule
 #   make edge-clearance  distance from the outline to each layer's shapes, GDS
 #   make liberty-compare  worst slacks with the kit's and the platform's Liberty
 #   make picture      the final layout's cells coloured by unit (RUN names the run)
@@ -37,10 +38,10 @@ include tools/flow.mk
 -include tools/gate.mk
 -include tools/clock.mk
 
-.PHONY: picture views-update edge-clearance help vectors vectors-check model-test signoff-bench signoff-ci signoff-layout gate-checks-final mutants early floorplan-check final-check ci signoff
+.PHONY: picture views-update edge-clearance drc-extra help vectors vectors-check model-test signoff-bench signoff-ci signoff-layout gate-checks-final mutants early floorplan-check final-check ci signoff
 
 help:
-	@sed -n '3,21p' Makefile
+	@sed -n '3,22p' Makefile
 
 vectors:
 	$(PYTHON) model/gen_cases.py
@@ -81,6 +82,17 @@ floorplan-check: $(BUILD_DIR)/3_place.def
 
 final-check: $(BUILD_DIR)/6_final.def
 	$(PYTHON) scripts/check_final.py $(BUILD_DIR)/6_final.def
+
+# the kit's extra DRC rules on the final GDS, outside CI: about 2.5 hours on
+# 3 jobs, up to 9 GB a deck; never beside a whole sign-off run, which needs
+# most of the machine's memory. The rule table counts each deck's markers,
+# also when the run fails.
+DRC_EXTRA_JOBS ?= 3
+drc-extra: $(BUILD_DIR)/6_final.gds
+	status=0; $(SIGNOFF) run signoff/ins_drc_extra.toml -j $(DRC_EXTRA_JOBS) --only drc -D layout=$(BUILD_DIR)/6_final \
+	  -D synth=$(BUILD_DIR)/1_synth.v --out build/signoff/drc_extra || status=$$?; \
+	$(PYTHON) scripts/drc_rule_table.py build/signoff/drc_extra/drc --out build/signoff/drc_extra/rules.csv \
+	  --run "$(RUN)" && exit $$status
 
 # distance from the outline to the nearest shape of each layer, by edge
 edge-clearance: $(BUILD_DIR)/6_final.gds

@@ -76,13 +76,14 @@ leave out").
 Keep-out
 ========
 
-The block's fill reaches its outline. In the r08 GDS (the keep-out was
-not measured again on later layouts) the fill of Activ,
-GatPoly, Metal1 to Metal5 and TopMetal2 touches the outline on the south
-edge, and on the west edge for every layer but GatPoly, and comes within 1
+The block's fill reaches its outline. In the release GDS (r12 layout,
+measured by ``make edge-clearance`` in r14) the fill of Activ, GatPoly,
+Metal1 to Metal5 and TopMetal2 touches the outline on the south edge, and
+on the west edge for every layer but GatPoly (4.5 um), and comes within 1
 to 6 um of it on the north and east edges. Inside the outline the block's
-signal wires on Metal2 to Metal5 also come within 0.3 um of it, and its
-easternmost TopMetal1 strap within 1.85 um. The widest clearance that the
+signal wires on Metal2 to Metal5 also come within 0.32 um of it (the wires
+into the pins reach it), and its easternmost TopMetal1 strap within
+1.85 um. The widest clearance that the
 block's own fill keeps from other shapes is 3 um (TopMetal2). The chip
 therefore leaves a ring 3 um wide around the outline free of its cells,
 wires and fill on every layer. Only the wires into the signal pins cross it,
@@ -403,10 +404,13 @@ What the views leave out
 * ``scan_mode`` has no arc in any model. It must be static.
 * The models and the SDC are timed with the flow platform's standard cell
   Liberty (release 0.1.3), which sign-off reads. The kit's newer release
-  (0.1.4) is slower on some cells. With it, the worst path inside the block
-  at the slow corner misses setup by 0.15 ns (r08 layout, sign-off's
-  extraction, timed in a session of our own), which no model can show. The
-  chip must be timed with the release that the block was signed off with.
+  (0.1.4) is slower on some cells. With it and sign-off's extraction, the
+  worst path inside the block has +0.083 ns of setup at the slow corner
+  (+0.113 ns with 0.1.3) and +0.109 ns of hold at the fast corner (r12
+  layout, ``make liberty-compare`` in r14), which no model can show. Logic
+  paths lose more than the SRAM read paths: tracker 1's gradient path goes
+  from +0.416 to +0.123 ns. The chip should be timed with the release that
+  the block was signed off with.
 * The SPEF comes from the layout tool's own extraction, with the cut
   resistances of the technology LEF, not from the extraction that sign-off
   runs. The worst path inside the block at the slow corner reads +0.114 ns

@@ -54,9 +54,9 @@ out.
 Known weaknesses
 ================
 
-* The kit's extra DRC rules were not run on the release GDS. They ran once,
-  on the r08 GDS (r10), where every marker was in the block's own Metal2 to
-  Metal4 fill, and the fill generator was fixed at the cause.
+* The kit's extra DRC rules are not part of the release run. They ran on
+  the release GDS afterwards (r14, same geometry as r13's GDS) and left 0
+  markers in all 869 rules; the SRAMs are checked as black boxes only.
 * The sign-off extraction read one net (``_104024_``) as open although its
   wire reaches every pin. A cell moved in the ECO stage mends it, but the
   cause is not known (r12).
@@ -66,14 +66,18 @@ Known weaknesses
   releasing its enables a cycle early and the symbol buffer's ``framed`` are
   shown unreachable by bench probes and by reading the RTL, not by a proof.
 * The layout flow times with the kit's standard cell Liberty (release 0.1.4)
-  and sign-off with the flow platform's copy (0.1.3). With 0.1.4 the r08
-  layout missed setup at the slow corner by 0.15 ns, which was not measured
-  again on the release layout. The chip must be timed with 0.1.3.
+  and sign-off with the flow platform's copy (0.1.3). Measured after the
+  release on the same layout (r14), 0.1.4 leaves +0.083 ns of setup at the
+  slow corner with sign-off's extraction (+0.113 ns with 0.1.3) and +0.109 ns
+  of hold at the fast corner. The chip should be timed with 0.1.3, the
+  release that the block was signed off with.
 * The reset ports' hold cut inside one clock rests on a probe in the
   project's simulator, not on a proof.
 * The GDS carries TopMetal2 fill over the block while the LEF leaves that
-  layer to the chip, and the 3 um keep-out was measured on the r08 GDS, not
-  checked.
+  layer to the chip. The distances from the outline to the block's shapes
+  are measured on the release GDS (``make edge-clearance``, r14), but the
+  3 um keep-out rests on the fill's widest clearance: no DRC run has placed
+  the block beside a neighbour's shapes at that distance.
 * The block is about 17% over the first planned size; the specification's
   sizing section gives the measured 129,148 cells.
 * The sign-off routing check skips some enclosure rules of the LEF and holds

@@ -159,5 +159,18 @@ and router DRC count start with the first routed run.
      - 2.48 cells, 7.84 die
      - r13_release.rst
 
+   * - r14
+     - 33afa3a
+     - the kit's extra DRC rules, both Liberty releases and the edge
+       clearances on the release layout: 0 markers in 869 rules
+     - 159,643
+     - +0.113 (+0.083 with the kit's Liberty)
+     - 0
+     - +0.110
+     - 0
+     - 0
+     - 2.48 cells, 7.84 die
+     - r14_release_checks.rst
+
 runs/signoff.csv holds the figures of r12 as the sign-off tool wrote them
 with ``--record``; it is generated and is renewed the same way.

@@ -1,5 +1,5 @@
 # The kit's extra DRC rules on the final merged GDS, run once outside CI:
-#   signoff run signoff/ins_drc_extra.toml --only drc --out build/signoff/drc_extra
+#   make drc-extra (Makefile), which also writes the table of markers by rule
 # Only the deck setting differs from signoff/ins.toml, which leaves the extra
 # rules out as a release of over 10,000 cells does.
 include = "signoff/ins.limits.toml"
