@@ -162,7 +162,8 @@ Not run or not checked
 * The kit's extra DRC rules were not run on the r12 GDS. Their run beside
   the first attempt of this run was stopped (see above), and the two hours
   that they take alone did not fit before the release run. Their last result
-  is that of r08's GDS, before the fill generator was fixed (r10).
+  is that of r08's GDS, before the fill generator was fixed (r10). They
+  ran later on this layout's GDS, with 0 markers (r14).
 * The open net was mended by moving one cell. The cause in the sign-off
   extraction is not known, and nothing in the flow finds such a net before
   the sign-off parasitics check does.

@@ -111,7 +111,8 @@ All passed:
 Not run or not checked
 ======================
 
-* The kit's extra DRC rules (see r12).
+* The kit's extra DRC rules (see r12). They ran after the release on the
+  same GDS geometry, with 0 markers (r14).
 * The project's equivalence check of the routed netlist is not part of
   ``make signoff``. CI runs it (below).
 
