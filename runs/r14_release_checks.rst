@@ -237,3 +237,26 @@ come within 0.32 um, and the easternmost TopMetal1 strap within 1.85 um.
 The 3 um keep-out of the integration notes still rests on the widest
 clearance of the block's own fill (TopMetal2); no DRC run placed the block
 beside a neighbour's shapes.
+
+CI
+==
+
+``.ci/run`` on a clean clone of commit d1b1d49 (this record's first
+commit), with an empty home folder and nothing else on the machine, passed
+all 11 steps in 2,703 s. Its rebuilt final DEF is byte for byte that of r12
+and r13 (SHA-256 67e2fd4a...).
+
+::
+
+    model-test         PASS     2
+    vectors-check      PASS     3
+    signoff-ci         PASS   693
+    place              PASS    49
+    floorplan-check    PASS     3
+    early              PASS   576
+    eco                PASS   282
+    final-check        PASS    18
+    signoff-layout     PASS  2075
+    equiv-final        PASS    50
+    gate-checks-final  PASS    14
+    ci: 11 passed, 0 failed in 2703 s
