@@ -12,3 +12,9 @@ equiv-place: $(BUILD_DIR)/3_place.def
 .PHONY: equiv-final
 equiv-final: $(BUILD_DIR)/6_final.def
 	tools/equiv.sh $(BUILD_DIR)/6_final.v $(BUILD_DIR)/synth/stages build/equiv-final
+
+# the ECO's routed netlist against the patched RTL, with the patched
+# synthesis stages as hints (release 1.0's gave no verdict in 38 minutes)
+.PHONY: equiv-eco1
+equiv-eco1: $(ECO1_DIR)/6_final.def
+	RTL_DIR=$(ECO1_DIR)/src/rtl tools/equiv.sh $(ECO1_DIR)/6_final.v $(ECO1_DIR)/synth/stages build/equiv-eco1

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Equivalence of a gate netlist with the RTL, by eqcheck
 #   tools/equiv.sh NETLIST HINTS_DIR WORK_DIR
-# HINTS_DIR is the synthesis stages folder. Scan inputs are held at 0 and
+# HINTS_DIR is the synthesis stages folder, and RTL_DIR (default rtl) the RTL's. Scan inputs are held at 0 and
 # the scan outputs are left out of the comparison.
 set -euo pipefail
 
@@ -9,7 +9,8 @@ netlist=$1
 hints=$2
 work=$3
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-rtl=(rtl/ins_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/ins_pkg.sv$' | sort))
+rtl_dir=${RTL_DIR:-rtl}
+rtl=("$rtl_dir/ins_pkg.sv" $(ls "$rtl_dir"/*.sv | grep -v '/ins_pkg.sv$' | sort))
 macros=(2P_512x32 2P_256x32 2P_256x16 1P_512x64 1P_512x32)
 
 libs=("$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib")

@@ -185,3 +185,33 @@ $(COMPARE_DIR)/%.txt: $(BUILD_DIR)/6_final.odb flow/liberty_compare.tcl
 	  COMPARE_LIBERTY=$(word 3,$(subst _, ,$*)) COMPARE_DIR=$(COMPARE_DIR) STAGE_LOG=liberty_compare_$* \
 	  COMPARE_SPEF=$(COMPARE_SPEF_$(word 2,$(subst _, ,$*))) \
 	  BUILD_DIR=$(BUILD_DIR) PNR="$(LAYPNR)" flow/run.sh liberty_compare
+
+# ECO 1: synthesis of the patched copy, and the metal-only ECO stage on
+# release 1.0's final database
+ECO1_DIR ?= build/eco1
+ECO1_RTL = $(ECO1_DIR)/src/rtl/ins_pkg.sv $(filter-out %/ins_pkg.sv,$(sort $(wildcard $(ECO1_DIR)/src/rtl/*.sv)))
+ECO1_INPUTS := $(BUILD_DIR)/6_final.def $(ECO1_DIR)/cones.rpt $(SDC_FILES) flow/settings.tcl flow/eco1_settings.tcl \
+  flow/rc.tcl flow/via_rc.tcl flow/eco1.tcl
+
+.PHONY: eco1-synth eco1-stage
+eco1-synth: $(ECO1_DIR)/src/.applied
+	$(MAKE) --no-print-directory synth BUILD_DIR=$(ECO1_DIR) RTL_FILES="$(ECO1_RTL)"
+
+eco1-stage: $(ECO1_DIR)/6_final.def
+
+ifneq ($(BUILD_DIR),$(ECO1_DIR))
+$(ECO1_DIR)/.eco1.sha: $(ECO1_DIR)/cones.rpt FORCE
+	$(call checksums,$(ECO1_INPUTS))
+
+$(ECO1_DIR)/6_final.def: $(ECO1_DIR)/.eco1.sha
+	BUILD_DIR=$(ECO1_DIR) ECO_DIR=$(ECO1_DIR) PNR="$(LAYPNR)" flow/run.sh eco1
+endif
+
+# The ECO's GDS and views come from the same rules as release 1.0's, on the
+# ECO's folder, whose final DEF only the ECO stage makes
+.PHONY: eco1-gds eco1-views
+eco1-gds: $(ECO1_DIR)/6_final.def
+	$(MAKE) --no-print-directory gds BUILD_DIR=$(ECO1_DIR) -o $(ECO1_DIR)/6_final.def
+
+eco1-views: $(ECO1_DIR)/6_final.def eco1-gds
+	$(MAKE) --no-print-directory views BUILD_DIR=$(ECO1_DIR) -o $(ECO1_DIR)/6_final.def -o $(ECO1_DIR)/6_final.gds

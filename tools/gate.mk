@@ -21,7 +21,8 @@ GATE_MODELS := \
   $(GATE_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(GATE_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
-GATE_RTL := rtl/ins_pkg.sv $(filter-out rtl/ins_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+GATE_RTL_DIR ?= rtl
+GATE_RTL = $(GATE_RTL_DIR)/ins_pkg.sv $(filter-out %/ins_pkg.sv,$(sort $(wildcard $(GATE_RTL_DIR)/*.sv)))
 
 # The SRAM models set no time unit. Netlists run without the cells' specify
 # blocks, whose delays are all zero.
