@@ -56,7 +56,8 @@ Ports
      - out
      - 1
      - ``clk``
-     - bin erased (hit frame, erased frame or deviation)
+     - bin erased: hit frame, erased frame or deviation, and from release
+       1.1 on also every bin with ``out_ingress`` = 1
    * - ``out_ingress``
      - out
      - 1

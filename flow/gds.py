@@ -194,5 +194,8 @@ cell = fill_cell("FILL_TOPMETAL2", [((134, 22), (0, 0, 8.0, 8.0))])
 count = fill(cell, (14.0, 14.0), [layer(134, 0)], 3.0, db.Region())
 log(f"TopMetal2 fill: {count}")
 
-layout.write(gds_file)
+# No time stamps, so that a rebuild from the same DEF gives the same file
+saving = db.SaveLayoutOptions()
+saving.gds2_write_timestamps = False
+layout.write(gds_file, saving)
 log(f"wrote {gds_file}")

@@ -101,6 +101,13 @@ class Layout:
             self.spare_nets[found.group(1)] = (pins, use.group(1) if use else "SIGNAL")
 
 
+def lef_outputs(lef, design, inst):
+    if not hasattr(design, "master_of"):
+        design.master_of = dict(zip(design.names, design.masters))
+    master = design.master_of.get(inst)
+    return lef[master].outputs if master in lef else []
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", nargs="?", default="build/ins/6_final.def")
@@ -126,6 +133,13 @@ def main():
     is_decap = np.isin(design.masters, list(decap_cells))
     is_fill = np.isin(design.masters, list(fill_cells))
     is_spare = np.array([name.startswith("spare_") for name in design.names])
+
+    # A spare gate whose output drives a net has been taken into the logic
+    # by an ECO, so it counts as a logic cell from then on
+    driving = {inst for pins, _ in design.spare_nets.values() for inst, pin in pins
+               if inst.startswith("spare_") and "_tie_" not in inst and pin in lef_outputs(lef, design, inst)}
+    used = np.array([name in driving for name in design.names])
+    is_spare &= ~used
     is_cell = ~is_macro & ~is_decap & ~is_fill
     is_logic = is_cell & ~is_spare
     unplaced = design.component_count - len(design.names)
@@ -211,6 +225,8 @@ def main():
           + (f": {', '.join(problems)}" if problems else ""))
     for text in details:
         print(f"  {text}")
+    if used.any():
+        print(f"  {int(used.sum())} spare cells in use, counted as logic: {', '.join(sorted(driving))}")
     if problems:
         failures.append("spare cells")
 

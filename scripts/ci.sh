@@ -3,14 +3,16 @@
 # Two chains run side by side: the sign-off tool's RTL checks and the model
 # tests, and the layout with the checks that read it. Inside the layout chain,
 # steps that need only the placement run beside the routing, and the netlist
-# checks beside the sign-off tool's layout checks. A step that fails is
-# counted, and later steps that need its output still run where they can. The
-# thread counts keep the machine's 15 cores at most full. The last line gives
+# checks and ECO 1's stage with its equivalence beside the sign-off tool's
+# layout checks. A step that fails is counted, and later steps that need its
+# output still run where they can. The thread counts keep the machine's 15
+# cores at most full. The last line gives
 # the totals, and build/ci/times.txt the time of each step.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-steps=(model-test vectors-check signoff-ci place floorplan-check early eco final-check signoff-layout equiv-final gate-checks-final)
+steps=(model-test vectors-check signoff-ci place floorplan-check early eco final-check signoff-layout equiv-final
+  gate-checks-final eco1-stage equiv-eco1)
 rm -rf build/ci
 mkdir -p build/ci
 
@@ -44,6 +46,8 @@ layout_chain() {
   step final-check
   step equiv-final
   step gate-checks-final
+  step eco1-stage
+  step equiv-eco1
   wait
 }
 

@@ -12,6 +12,7 @@ from pathlib import Path
 import numpy as np
 
 from check_floorplan import lef_sizes, read_settings, tcl_list
+from def_junctions import path, read_nets, statements
 
 UNITS = [
     ("u_canceller", "canceller", "#1f77b4"),
@@ -40,6 +41,9 @@ SKIPPED_PINS = {"CLK", "SCD", "SCE", "RESET_B", "SET_B"}
 LARGEST_NET = 64
 
 BACKGROUND = "#ffffff"
+ECO_WIRE = "#000000"
+ECO_SPARE = "#e8000b"
+HALO = "#ffffff"
 SUPERSAMPLE = 8
 FONT = "DejaVu-Sans"
 
@@ -166,6 +170,30 @@ def unit_search(layout, classes, joins, takes):
     return label, rounds
 
 
+def read_eco(report):
+    """Used spare cells and changed nets of an ECO edit report."""
+    spares, nets = [], []
+    with open(report) as lines:
+        for line in lines:
+            words = line.split()
+            if words[:1] == ["spare"] and len(words) == 7:
+                spares.append((words[1], words[2], *(float(v) for v in words[3:])))
+            elif words[:1] == ["net"] and len(words) == 2:
+                nets.append(words[1])
+    return spares, nets
+
+
+def net_segments(def_path, names):
+    """Wire segments (x0, y0, x1, y1) of each named net, from its ROUTED and NEW statements."""
+    segments = {name: [] for name in names}
+    for name, text, vias in read_nets(def_path, set(names)):
+        for words, _ in statements(text):
+            points, edges = path(words[0], words, vias)
+            segments[name.replace("\\", "")] += [points[a][:2] + points[b][:2]
+                                                   for kind, a, b in edges if kind == "wire"]
+    return segments
+
+
 def hex_rgb(colour):
     return [int(colour[i:i + 2], 16) for i in (1, 3, 5)]
 
@@ -194,6 +222,8 @@ def main():
     parser.add_argument("--run", help="run name for the title (default: the DEF's folder)")
     parser.add_argument("--width", type=int, default=1400, help="picture width in pixels")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--eco", metavar="REPORT",
+                        help="ECO edit report, whose changed nets and used spare cells are marked")
     args = parser.parse_args()
 
     def_path = Path(args.def_file)
@@ -345,18 +375,57 @@ def main():
             else:
                 draw += ["text-anchor start", f"text {left + die_px + 8},{py(middle) + 3.5:.1f} '{text}'"]
 
+    # ECO wiring and spare cells on top
+    title = f"Coelacanth-INS {run}, standard cells by unit"
+    entries = [(name, colour, "#808080", "box") for name, colour in zip(CLASS_NAMES, CLASS_COLOURS)]
+    entries.append(("SRAM macro", "#f6f6f6", "#404040", "box"))
+    if args.eco:
+        spares, nets = read_eco(args.eco)
+        placed = {name.replace("\\", "") for name, *_rest in layout.components}
+        missing = [name for name, *_rest in spares if name not in placed]
+        if missing:
+            sys.exit(f"error: spare cells of {args.eco} not in {def_path}: {', '.join(missing)}")
+        segments = net_segments(def_path, nets)
+        lines = [f"line {px(x0):.1f},{py(y0):.1f} {px(x1):.1f},{py(y1):.1f}"
+                 for name in nets for x0, y0, x1, y1 in segments[name]]
+        draw += ["fill none", "stroke-linecap round", f"stroke '{HALO}'", "stroke-width 6"] + lines
+        draw += [f"stroke '{ECO_WIRE}'", "stroke-width 3"] + lines
+        for name in nets:
+            length = sum(abs(x1 - x0) + abs(y1 - y0) for x0, y0, x1, y1 in segments[name]) / dbu
+            print(f"changed net {name:38s} {len(segments[name]):4d} segments {length:8.1f} um")
+            if not segments[name]:
+                print(f"warning: net {name} has no wiring in {def_path}", file=sys.stderr)
+        for name, master, x0, y0, x1, y1 in spares:
+            centre_x, centre_y = px((x0 + x1) / 2 * dbu), py((y0 + y1) / 2 * dbu)
+            label = f"spare {master.removeprefix('sg13g2_')}"
+            draw += ["fill none", f"stroke '{HALO}'", "stroke-width 5",
+                     f"circle {centre_x:.1f},{centre_y:.1f} {centre_x + 9:.1f},{centre_y:.1f}",
+                     f"stroke '{ECO_SPARE}'", "stroke-width 2.5",
+                     f"circle {centre_x:.1f},{centre_y:.1f} {centre_x + 9:.1f},{centre_y:.1f}",
+                     "font-size 11", "text-anchor start", f"stroke '{HALO}'", "stroke-width 3",
+                     f"fill '{ECO_SPARE}'", f"text {centre_x + 12:.1f},{centre_y - 8:.1f} '{label}'",
+                     "stroke none", f"text {centre_x + 12:.1f},{centre_y - 8:.1f} '{label}'"]
+            print(f"used spare  {name:38s} {master} at {x0:.2f} {y0:.2f} um")
+        draw += ["stroke none", "stroke-width 1"]
+        title += ", ECO changes marked"
+        entries += [("changed net wiring", ECO_WIRE, HALO, "line"), ("used spare cell", ECO_SPARE, HALO, "ring")]
+
     # Title and legend
     draw += ["font-size 12", "fill '#000000'", "text-anchor end",
-             f"text {left + die_px},{top - 9} 'Coelacanth-INS {run}, standard cells by unit'"]
-    entries = [(name, colour, "#808080") for name, colour in zip(CLASS_NAMES, CLASS_COLOURS)]
-    entries.append(("SRAM macro", "#f6f6f6", "#404040"))
+             f"text {left + die_px},{top - 9} '{title}'"]
     x, y = left, top + die_py + bottom + 12
-    for text, fill, stroke in entries:
+    for text, fill, stroke, swatch in entries:
         width = 18 + 7.0 * len(text)
         if x + width > left + die_px:
             x, y = left, y + 20
-        draw += [f"fill '{fill}'", f"stroke '{stroke}'", f"rectangle {x},{y} {x + 12},{y + 12}",
-                 "stroke none", "fill '#000000'", "text-anchor start", f"text {x + 17},{y + 11} '{text}'"]
+        if swatch == "line":
+            draw += [f"stroke '{fill}'", "stroke-width 3", f"line {x},{y + 6} {x + 12},{y + 6}", "stroke-width 1"]
+        elif swatch == "ring":
+            draw += ["fill none", f"stroke '{fill}'", "stroke-width 2.5",
+                     f"circle {x + 6},{y + 6} {x + 11},{y + 6}", "stroke-width 1"]
+        else:
+            draw += [f"fill '{fill}'", f"stroke '{stroke}'", f"rectangle {x},{y} {x + 12},{y + 12}"]
+        draw += ["stroke none", "fill '#000000'", "text-anchor start", f"text {x + 17},{y + 11} '{text}'"]
         x += width + 16
     image = image[:y + 22]
 
