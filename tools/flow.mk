@@ -215,3 +215,13 @@ eco1-gds: $(ECO1_DIR)/6_final.def
 
 eco1-views: $(ECO1_DIR)/6_final.def eco1-gds
 	$(MAKE) --no-print-directory views BUILD_DIR=$(ECO1_DIR) -o $(ECO1_DIR)/6_final.def -o $(ECO1_DIR)/6_final.gds
+
+# ECO 1's paths through the join, one session per corner, on sign-off's
+# parasitics of the ECO's layout (ECO1_PARASITICS)
+ECO1_PARASITICS ?= build/signoff/ins_eco1/parasitics
+.PHONY: eco1-path
+eco1-path: $(ECO1_DIR)/6_final.def
+	ECO1_CORNER=slow ECO1_SPEF=$(ECO1_PARASITICS)/slow_1p08V_125C.spef STAGE_LOG=eco1_path_slow \
+	  BUILD_DIR=$(ECO1_DIR) ECO_DIR=$(ECO1_DIR) PNR="$(LAYPNR)" flow/run.sh eco1_path
+	ECO1_CORNER=fast ECO1_SPEF=$(ECO1_PARASITICS)/fast_1p32V_m40C.spef STAGE_LOG=eco1_path_fast \
+	  BUILD_DIR=$(ECO1_DIR) ECO_DIR=$(ECO1_DIR) PNR="$(LAYPNR)" flow/run.sh eco1_path
