@@ -182,8 +182,12 @@ eco1-old-bench: $(ECO1_DIR)/6_final.def
 	! $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only design,gatesim -D layout=$(ECO1_DIR)/6_final \
 	  -D synth=$(BUILD_DIR)/1_synth.v --out build/signoff/eco1_old_bench
 
+# The frozen check keeps both layouts in the sign-off tool's own process
+# (about 22 GB), so the ECO's run takes fewer jobs: on 8 it ran out of the
+# machine's 47 GB during the DRC and LVS decks.
+ECO1_SIGNOFF_JOBS ?= 4
 signoff-eco1: eco1-views
-	$(SIGNOFF) run signoff/ins_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	$(SIGNOFF) run signoff/ins_eco1.toml -j $(ECO1_SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) eco1-checks
 
 endif

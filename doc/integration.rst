@@ -10,9 +10,25 @@ flat hard block on IHP SG13G2, 5600 x 1400 um, with 19 SRAM macros inside.
 
 These notes give what the chip around the block must provide and what the
 hand-off views hold. The ports and registers are in the interface
-specification. The signed-off layout is that of run r12 (rebuilt from
-synthesis by the committed flow), and the views below were written from it
-by ``make views``.
+specification. The signed-off layout of release 1.0 is that of run r12
+(rebuilt from synthesis by the committed flow), and the views below were
+written from it by ``make views``. Release 1.1 is release 1.0 with ECO 1,
+which changes metal and vias only, and its views come from the ECO's layout
+by ``make eco1-views``.
+
+Release 1.1
+===========
+
+In release 1.1, ``out_erasure`` is 1 for every bin whose ``out_ingress`` is
+1, in addition to the bins of a hit frame, an erased frame or a deviation,
+so the demapper can weigh a bin by ``out_erasure`` alone. Release 1.0 leaves
+a flagged bin's ``out_erasure`` to those three rules, and a demapper behind
+it must OR the two ports itself. Both ports stay registered and keep their
+timing budget. Nothing else changes at the ports, pins, outline, supply
+straps or registers. The LEF of 1.1 equals 1.0's, and no value in its
+timing models differs from 1.0's by more than 1.3 ps (slow corner; 0.4 ps
+at the fast corner), because the ECO changes no path between a port and a
+register.
 
 Placement and pins
 ==================

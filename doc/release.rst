@@ -1,6 +1,48 @@
-============
+========
+Releases
+========
+
+Release 1.1
+===========
+
+Release 1.1 is release 1.0 with one functional ECO, made on the spare cells
+with metal and via changes only, because release 1.0's base layers are
+already with the mask shop. From 1.1 on, ``out_erasure`` is 1 for every bin
+whose ``out_ingress`` is 1, in addition to the bins of a hit frame, an
+erased frame or a deviation (eco/README.rst). Its release run is r16
+(runs/r16_release.rst), and the ECO's own record is r15
+(runs/r15_eco1.rst).
+
+The ECO takes two spare cells of release 1.0: ``spare_3_2_sg13g2_buf_4_0``
+beside the ingress flag's driver and ``spare_8_1_sg13g2_mux2_2_0`` beside
+the ``out_erasure`` register, wired as an OR of the two registers' old
+inputs. Seven nets are routed again, two of them new. No cell is added,
+removed, moved or resized, and the base layers, the top metals, the pins
+and the outline equal release 1.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - release 1.1 against 1.0
+   * - NWell, Activ, GatPoly, Cont, implants and their fill
+     - equal
+   * - Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5
+     - changed (nine masks)
+   * - TopVia1, TopMetal1, TopVia2, TopMetal2
+     - equal
+
+The router took the long new net (about 930 um from the buffer to the mux)
+up to Metal5, and it took off the old branch of ``out_erasure``'s input,
+which ran on Metal4. Holding the changed nets under Metal3 would keep four
+of the nine masks, but the router in this flow then routed the whole block
+again (tools/README.rst), so 1.1 changes nine.
+
+The views of 1.1 come from the ECO's layout (``make eco1-views``, committed
+LEF and Liberty in views/eco1/). The LEF equals 1.0's.
+
 Release 1.0
-============
+===========
 
 Release 1.0 is Coelacanth-INS as the chip team takes it at tape-in freeze,
 made at commit e8ac822. Its run, r13 (runs/r13_release.rst), started from a
@@ -16,7 +58,7 @@ compared with. Its slow-corner setup margin is +0.113 ns and its hold
 margin +0.110 ns, in every mode.
 
 Contents
-========
+--------
 
 ``make views`` builds the hand-off set from the final layout into
 build/ins/views/, and ``make views-manifest`` lists every file with its size
@@ -52,7 +94,7 @@ clocks, resets, scan, memory test, power, keep-out and what the views leave
 out.
 
 Known weaknesses
-================
+----------------
 
 * The kit's extra DRC rules are not part of the release run. They ran on
   the release GDS afterwards (r14, same geometry as r13's GDS) and left 0
