@@ -131,7 +131,8 @@ ECO1_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_s
   $(foreach m,2P_512x32 2P_256x32 2P_256x16 1P_512x64 1P_512x32,\
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_$(m)_c2_bm_bist_slow_1p08V_125C.lib)
 
-.PHONY: eco1 eco1-src eco1-checks eco1-compare eco1-old-bench signoff-eco1 eco1-views-update picture-eco1
+.PHONY: eco1 eco1-src eco1-checks eco1-compare eco1-old-bench signoff-eco1 eco1-views-update picture-eco1 \
+  eco1-views-manifest
 eco1: eco1-views
 
 eco1-src: $(ECO1_SRC)/.applied
@@ -191,6 +192,10 @@ signoff-eco1: eco1-views
 	$(MAKE) eco1-checks
 
 endif
+
+# size and SHA-256 of every view of the ECO, for the release record
+eco1-views-manifest: eco1-views
+	$(MAKE) --no-print-directory views-manifest BUILD_DIR=$(ECO1_DIR) -o $(ECO1_DIR)/6_final.def -o $(ECO1_DIR)/6_final.gds
 
 # the ECO's picture, with the changed nets and the used spares marked
 picture-eco1: $(ECO1_DIR)/6_final.def

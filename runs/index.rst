@@ -172,5 +172,19 @@ and router DRC count start with the first routed run.
      - 2.48 cells, 7.84 die
      - r14_release_checks.rst
 
-runs/signoff.csv holds the figures of r12 as the sign-off tool wrote them
-with ``--record``; it is generated and is renewed the same way.
+   * - r15
+     - f01a3e7
+     - ECO 1 on release 1.0: two spares, seven nets, nine masks; sign-off
+       checks that gave figures, with ``--record``
+     - 159,643
+     - +0.113
+     - 0
+     - +0.110
+     - 0
+     - 0
+     - 2.48 cells, 7.84 die
+     - r15_eco1.rst
+
+runs/signoff.csv holds the figures of r12 (rows ``ins``) and of r15 (rows
+``ins_eco1``) as the sign-off tool wrote them with ``--record``; it is
+generated and is renewed the same way.

@@ -3,10 +3,11 @@
 # Two chains run side by side: the sign-off tool's RTL checks and the model
 # tests, and the layout with the checks that read it. Inside the layout chain,
 # steps that need only the placement run beside the routing, and the netlist
-# checks and ECO 1's stage with its equivalence beside the sign-off tool's
-# layout checks. A step that fails is counted, and later steps that need its
-# output still run where they can. The thread counts keep the machine's 15
-# cores at most full. The last line gives
+# checks and ECO 1's stage beside the sign-off tool's layout checks. ECO 1's
+# equivalence runs last, alone, because its search beside the layout checks
+# had not ended after 12 minutes where alone it takes under two. A step that
+# fails is counted, and later steps that need its output still run where
+# they can. The thread counts keep the machine's 15 cores at most full. The last line gives
 # the totals, and build/ci/times.txt the time of each step.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -47,8 +48,8 @@ layout_chain() {
   step equiv-final
   step gate-checks-final
   step eco1-stage
-  step equiv-eco1
   wait
+  step equiv-eco1
 }
 
 begin=$(date +%s)
