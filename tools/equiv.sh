@@ -1,13 +1,15 @@
 #!/usr/bin/env bash
 # Equivalence of a gate netlist with the RTL, by eqcheck
-#   tools/equiv.sh NETLIST HINTS_DIR WORK_DIR
-# HINTS_DIR is the synthesis stages folder, and RTL_DIR (default rtl) the RTL's. Scan inputs are held at 0 and
-# the scan outputs are left out of the comparison.
+#   tools/equiv.sh NETLIST HINTS_DIR WORK_DIR [MORE_HINTS_DIR...]
+# HINTS_DIR is the synthesis stages folder, further ones are hints as well, and RTL_DIR (default rtl) the RTL's. Scan inputs are held at 0 and
+# the scan outputs are left out of the comparison. With EQCHECK_KEEP=DIR the certificate of a pass is kept in DIR.
 set -euo pipefail
 
 netlist=$1
 hints=$2
 work=$3
+shift 3
+more_hints=("$@")
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 rtl_dir=${RTL_DIR:-rtl}
 rtl=("$rtl_dir/ins_pkg.sv" $(ls "$rtl_dir"/*.sv | grep -v '/ins_pkg.sv$' | sort))
@@ -21,6 +23,11 @@ done
 rm -rf "$work"
 mkdir -p "$work/in"
 work=$(realpath "$work")
+keep=()
+if [ -n "${EQCHECK_KEEP:-}" ]; then
+  rm -rf "$EQCHECK_KEEP"
+  keep=(--keep "$(realpath -m "$EQCHECK_KEEP")")
+fi
 
 lib_flags=()
 lib_list=""
@@ -43,6 +50,13 @@ head = re.sub(r"\bscan_out\s*,", "", head)
 open(sys.argv[2], "w").write(head + sep + rest)
 PY
 cp -r "$hints" "$work/in/st"
+hint_list="'in/st'"
+n=1
+for h in "${more_hints[@]}"; do
+  n=$((n + 1))
+  cp -r "$h" "$work/in/st$n"
+  hint_list="$hint_list, 'in/st$n'"
+done
 
 cat > "$work/job.yaml" <<JOB
 input_paths:
@@ -57,7 +71,7 @@ coarse_cells: true
 clock: ['clk', 'ring_clk', 'tck']
 constants: {scan_en: 0, scan_mode: 0}
 control_rule: off
-hints: ['in/st']
+hints: [$hint_list]
 threads: 8
 budget_wall_s: 3000
 report_json: 'report.json'
@@ -66,7 +80,7 @@ JOB
 
 cd "$work"
 set +e
-eqcheck --config job.yaml > run.log 2>&1
+eqcheck --config job.yaml "${keep[@]}" > run.log 2>&1
 status=$?
 set -e
 grep -h "Verdict" run.log || true
