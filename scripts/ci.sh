@@ -5,7 +5,7 @@
 # steps that need only the placement run beside the routing, and the netlist
 # checks and ECO 1's stage beside the sign-off tool's layout checks. ECO 1's
 # equivalence runs last, alone, because its search beside the layout checks
-# had not ended after 12 minutes where alone it takes under two. A step that
+# had not ended after 12 minutes where alone it takes about two. A step that
 # fails is counted, and later steps that need its output still run where
 # they can. The thread counts keep the machine's 15 cores at most full. The last line gives
 # the totals, and build/ci/times.txt the time of each step.
