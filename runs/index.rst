@@ -174,7 +174,8 @@ and router DRC count start with the first routed run.
 
    * - r15
      - f01a3e7
-     - ECO 1 on release 1.0: two spares, seven nets, nine masks; sign-off
+     - ECO 1 on release 1.0: two spares, seven nets, eight masks (nine by
+       the DEF count, corrected in r16); sign-off
        checks that gave figures, with ``--record``
      - 159,643
      - +0.113
@@ -184,6 +185,18 @@ and router DRC count start with the first routed run.
      - 0
      - 2.48 cells, 7.84 die
      - r15_eco1.rst
+   * - r16
+     - fc069ce
+     - release run of 1.1 from a clean checkout, ``--release``: SIGNOFF PASS
+       for release 1.0 and for ECO 1, eight masks changed
+     - 159,643
+     - +0.113
+     - 0
+     - +0.110
+     - 0
+     - 0
+     - 2.48 cells, 7.84 die
+     - r16_release.rst
 
 runs/signoff.csv holds the figures of r12 (rows ``ins``) and of r15 (rows
 ``ins_eco1``) as the sign-off tool wrote them with ``--record``; it is

@@ -1,6 +1,6 @@
-=======================================
+=========================================
 r15: ECO 1 on release 1.0, and its record
-=======================================
+=========================================
 
 ECO 1 makes ``out_erasure`` 1 for every bin whose ``out_ingress`` is 1
 (eco/README.rst). This run built it on release 1.0's final database with
@@ -32,7 +32,7 @@ cones another structure (204 with other start points) although their RTL is
 unchanged. The comparison does not judge those, and the proof of the ECO's
 netlist against the patched RTL (below) covers them.
 
-Before choosing where the gates go we read the ingress path. Its input net
+Before the gates' places were chosen, the ingress path was read. Its input net
 is driven by a ``nor2_2`` at (695, 416) um beside the flag macro, 855 um from
 the ``out_erasure`` register at (1536, 253) um, and on release 1.0 with
 sign-off's extraction that register's input had 1.705 ns of setup slack at
@@ -80,12 +80,16 @@ Every base layer, TopVia1, TopMetal1, TopVia2, TopMetal2 and the fill of
 Activ, GatPoly and TopMetal2 are equal in the two GDS files. Metal1 to
 Metal5 and Via1 to Via4 differ, nine masks. The new net from the buffer to
 the mux runs 928 um on Metal5, and the old branch of ``_047764_`` to the
-register ran on Metal4, so those layers change too. We tried to hold the
-changed nets under Metal3, which would have kept four masks. The router
-either routed the whole block again (181,248 violations at its first pass
-with a top layer of Metal3) or left Metal4 and Metal5 in use (guides under
-Metal3, with and without ``-first_nets``), so we kept its plain result
-(tools/README.rst). The DEF compare was seen to fail on the whole-block
+register ran on Metal4, so those layers change too. (Correction from the
+release run r16: the GDS comparison there shows Metal1 equal, since each
+new Via1's Metal1 pad lies on a cell pin. The DEF comparison names Metal1
+because the DEF writes each Via1 on Metal1; the ECO changes eight masks.)
+Holding the changed
+nets under Metal3, which would have kept four more masks, was tried. The
+router either routed the whole block again (181,248 violations at its
+first pass with a top layer of Metal3) or left Metal4 and Metal5 in use
+(guides under Metal3, with and without ``-first_nets``), so the ECO keeps
+its plain result (tools/README.rst). The DEF compare was seen to fail on the whole-block
 reroute and on two bad copies (tests/eco/test_def_compare.sh: a cell moved
 by one site, a net outside the edit moved by one track).
 
@@ -230,8 +234,8 @@ clock-tree report (build/eco1/clock_tree.rst).
 The open net of r12
 ===================
 
-We read net ``_104024_``'s wiring in release 1.0's routed DEF (before the
-cell move) against both extractions. Five shapes meet at (5422.08,
+Net ``_104024_``'s wiring in release 1.0's routed DEF (before the
+cell move) was read against both extractions. Five shapes meet at (5422.08,
 564.90) um over ``_215210_``'s input: four Metal2 wires and a via, every one
 with an end exactly there, overlapping in a full 0.2 x 0.2 um square, on
 grid, with no patch. The flow's extraction hangs the branch to ``_215225_``
