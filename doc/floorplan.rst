@@ -128,8 +128,8 @@ The load that is spread over each tap's tile (J = 31 nA/um2) adds J (R_x a^2
 so that one VDD-VSS pair straddles every tap, and the wide straps also widen
 r0. TopMetal1 then covers 55% of the block, under its 70% density limit.
 
-Metal5 is the last routing layer, so we keep its straps to 21% of it and let
-the SRAM grid carry the east-west current over the macro rows. Below Metal5
+Metal5 is the last routing layer, so its straps are kept to 21% of it, and
+the SRAM grid carries the east-west current over the macro rows. Below Metal5
 the drop is small: a rail carries about 0.13 uA per um between feeds 108 um
 apart (under 0.1 mV), and each Metal1 to Metal4 stack (20 ohm a cut in the
 technology LEF) carries some 15 uA. Together that is about 9 mV, or 0.7% of

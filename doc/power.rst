@@ -20,7 +20,7 @@ stretch, which the sign-off configuration takes as the power window.
 The simulation cannot give the last one. During hit frames the statistics
 macros are idle, the flag macro is read once every eight bins, and the
 delay lines and symbol buffer are accessed only on window samples (79% of
-cycles). We therefore add, for every macro, the power of a full access in
+cycles). The power figures therefore add, for every macro, the power of a full access in
 every cycle, taken from the macros' typical Liberty (internal energy on the
 clock pin, in pJ per access) at 130 MHz. A two-port macro counts one write
 on port A and one read on port B.

@@ -9,9 +9,12 @@ Release 1.1 is release 1.0 with one functional ECO, made on the spare cells
 with metal and via changes only, because release 1.0's base layers are
 already with the mask shop. From 1.1 on, ``out_erasure`` is 1 for every bin
 whose ``out_ingress`` is 1, in addition to the bins of a hit frame, an
-erased frame or a deviation (eco/README.rst). Its release run is r16
-(runs/r16_release.rst), and the ECO's own record is r15
-(runs/r15_eco1.rst).
+erased frame or a deviation (eco/README.rst). It was made at commit
+fc069ce. Its release run, r16 (runs/r16_release.rst), started from a clean
+checkout of that commit with an empty build folder, alone on the machine:
+``make signoff SIGNOFF_ARGS=--release`` gave ``SIGNOFF PASS`` for release
+1.0 and for the ECO, and the project's own checks passed on both layouts.
+The ECO's own record is r15 (runs/r15_eco1.rst).
 
 The ECO takes two spare cells of release 1.0: ``spare_3_2_sg13g2_buf_4_0``
 beside the ingress flag's driver and ``spare_8_1_sg13g2_mux2_2_0`` beside
@@ -27,19 +30,45 @@ and the outline equal release 1.0's.
      - release 1.1 against 1.0
    * - NWell, Activ, GatPoly, Cont, implants and their fill
      - equal
-   * - Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5
-     - changed (nine masks)
+   * - Metal1
+     - equal (each new Via1's pad lies on a cell pin)
+   * - Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5
+     - changed (eight masks)
    * - TopVia1, TopMetal1, TopVia2, TopMetal2
      - equal
 
 The router took the long new net (about 930 um from the buffer to the mux)
-up to Metal5, and it took off the old branch of ``out_erasure``'s input,
-which ran on Metal4. Holding the changed nets under Metal3 would keep four
-of the nine masks, but the router in this flow then routed the whole block
-again (tools/README.rst), so 1.1 changes nine.
+up to Metal5, and the new wiring of ``out_erasure``'s input up to Metal4.
+Holding the changed nets under Metal3 would keep Via3, Metal4, Via4 and
+Metal5 as well, but the router in this flow then routed the whole block
+again (tools/README.rst), so 1.1 changes eight masks. The DEF comparison
+names Metal1 among the changed layers, because the DEF writes each Via1 on
+Metal1; the GDS comparison of the release run shows the Metal1 geometry
+unchanged (r16).
 
 The views of 1.1 come from the ECO's layout (``make eco1-views``, committed
-LEF and Liberty in views/eco1/). The LEF equals 1.0's.
+LEF and Liberty in views/eco1/), and the release run's record lists them
+with their sizes and SHA-256. The LEF equals 1.0's. The merged GDS of both
+releases is written without time stamps, so a clean rebuild gives the same
+SHA-256.
+
+Known weaknesses of 1.1
+-----------------------
+
+Release 1.0's weaknesses stand, and these come with the ECO:
+
+* Eight masks change where four of them could in principle have been kept
+  (above, r15, r16).
+* The equivalence checker's search on the ECO's netlist is not repeatable
+  on its own: the release run's proof gave no verdict in 50 minutes, where
+  runs on the same inputs had ended in about a minute. With the register
+  guesses of a passing proof as a hint it ended in 61 to 112 s in each of
+  six runs (r16, tools/README.rst).
+* The new rule is exercised by 52 changed bins of the model's cases and by
+  the bench's own check on every valid bin, a small set for a rule that
+  holds on every flagged bin.
+* The cone comparison judges only the changed register, and the other
+  cones rest on the equivalence proof (r15).
 
 Release 1.0
 ===========
@@ -100,8 +129,10 @@ Known weaknesses
   the release GDS afterwards (r14, same geometry as r13's GDS) and left 0
   markers in all 869 rules; the SRAMs are checked as black boxes only.
 * The sign-off extraction read one net (``_104024_``) as open although its
-  wire reaches every pin. A cell moved in the ECO stage mends it, but the
-  cause is not known (r12).
+  wire reaches every pin. A cell moved in the ECO stage mends it (r12). The
+  cause was found later in the sign-off tool's extractor, which drops a
+  link where one statement of a net ends, the next starts and three more
+  shapes meet (r15).
 * Four mutants survive (r09). Tracker 0's clock gate held open and
   ``REFUSED_COUNT`` saturation are caught only in the project's simulator,
   because the sign-off bench may not reach into the design. Bank 3's collar

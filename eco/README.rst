@@ -59,10 +59,18 @@ takes the nearest free ``sg13g2_buf_4`` spare to the ingress net's driver and
 the nearest free ``sg13g2_mux2_2`` spare to the erasure register, and wires
 the mux as an OR (select and one data input on the register's old input,
 the other data input on the buffered ingress net). No cell is added, moved
-or resized, and only the nets whose pins change are routed again.
+or resized, and only the nets whose pins change are routed again. The GDS
+merge (flow/gds.py) then fills every layer again from the ECO's DEF. The
+fill of each layer depends only on that layer's own shapes (NWell for the
+Activ and GatPoly fill) and on the cell or SRAM outlines, so on every layer
+that the ECO leaves alone it comes out equal to release 1.0's, which
+``make eco1-compare`` checks layer by layer.
 
 The ECO is signed off with signoff/ins_eco1.toml, which names the patched
 copy as the design and freezes release 1.0's ports, pins, outline,
 placement, clock tree, base layers and top metals. ``make eco1-checks``
 runs the project's own checks on the ECO's layout, and ``make signoff``
-runs both releases' sign-off in turn.
+runs both releases' sign-off in turn. ``make equiv-eco1`` proves the ECO's
+routed netlist equal to the patched RTL. The equivalence checker's search on
+it needs hints beyond the synthesis stages to end reliably (tools/README.rst),
+and a later ECO, whose netlist differs, needs its own.

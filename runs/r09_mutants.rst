@@ -21,8 +21,8 @@ design.json::
       tb/ins_watch.sv:308 bind RM_IHPSG13_2P_512x32_c2_bm_bist, ...
 
 The tool does take a macro's own simulation model from its ``[[macro]]``
-entry, and such a model may read variables of a package in the bench. We
-therefore model the five SRAM types ourselves (tb/ins_sram_models.sv). Each
+entry, and such a model may read variables of a package in the bench. The
+project therefore models the five SRAM types itself (tb/ins_sram_models.sv). Each
 model has the kit's pins, wraps the kit's behavioural core, and adds:
 
 * the access rules of the macro, checked on the pins the core acts on: no
