@@ -253,6 +253,68 @@ delay takes as its ``-reference_pin`` (the SDC picks the register nearest
 the mean clock arrival, which the ECO's own extraction moves); with that
 option taken out, the files are equal line for line.
 
+CI
+==
+
+``.ci/run`` on a clean clone of commit 822a2a7 (the release commit with
+the equivalence hints, the CI install fix and the records before this
+one), with an empty home folder and nothing else on the machine, passed
+all 13 steps in 2,102 s (35 minutes). Its rebuilt final DEFs are byte for
+byte those above (67e2fd4a... and 03eacab0...), and the proof of the ECO's
+netlist against the patched RTL ended ``EQUIVALENT`` in 82 s.
+
+Step times before ECO 1's steps (r14, commit d1b1d49, 11 steps) and after
+(this run, 13 steps), in seconds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - r14
+     - r16
+   * - model-test, vectors-check, floorplan-check
+     - 2, 3, 3
+     - 1, 2, 2
+   * - signoff-ci
+     - 693
+     - 635
+   * - place
+     - 49
+     - 49
+   * - early
+     - 576
+     - 410
+   * - eco
+     - 282
+     - 191
+   * - final-check
+     - 18
+     - 11
+   * - signoff-layout
+     - 2,075
+     - 1,556
+   * - equiv-final
+     - 50
+     - 33
+   * - gate-checks-final
+     - 14
+     - 11
+   * - eco1-stage (new: patch, synthesis of the copy, cones, ECO stage)
+     - 
+     - 50
+   * - equiv-eco1 (new, last and alone)
+     - 
+     - 82
+   * - total, wall clock
+     - 2,703
+     - 2,102
+
+The ECO's stage runs beside the sign-off tool's layout checks and adds
+nothing to the wall clock; its proof runs after them and adds 82 s. The
+other steps ran the same checks on the same layouts as in r14 and took
+less time here; no change of the project explains that, so the total is
+no measure of the ECO's cost. CI stays above the aim of 30 minutes.
+
 Not run or not checked
 ======================
 
