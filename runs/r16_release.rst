@@ -36,7 +36,6 @@ Report lines, release 1.0
 signoff/ins.toml, 8 jobs::
 
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  rebuilt      7 of 7 items passed, 2 s
     PASS  design       14 of 14 items passed, 3 s
     PASS  size         2 of 2 items passed, 29 s
@@ -83,7 +82,6 @@ Report lines, release 1.1 (ECO 1)
 
 signoff/ins_eco1.toml, 4 jobs::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  rebuilt      7 of 7 items passed, 1 s
     PASS  design       14 of 14 items passed, 4 s
     PASS  size         2 of 2 items passed, 26 s
@@ -133,9 +131,10 @@ through the new gates keep +1.259 ns of setup at the slow corner and
 layout). Static drop: 0.555% VDD, 0.622% VSS. Mutants on the patched RTL:
 28 of 30 and 18 of 20 caught, the same four survivors. The rtl check
 leaves 1,128 of 58,880 compare points to 20,000 random cycles, so it is
-not a full proof. The lock check was not applicable in the clone (its
-report line names where the tool looks for the lock), because the locked
-limits it compares with are kept outside the repository.
+not a full proof. The lock check was not applicable in either
+configuration in the clone, because the locked limits that it compares
+with are kept outside the repository; its report lines, which name where
+the tool looks for them, are left out above.
 
 Masks
 =====
