@@ -62,8 +62,9 @@ Release 1.0's weaknesses stand, and these come with the ECO:
 * The equivalence checker's search on the ECO's netlist is not repeatable
   on its own: the release run's proof gave no verdict in 50 minutes, where
   runs on the same inputs had ended in about a minute. With the register
-  guesses of a passing proof as a hint it ended in 61 to 112 s in each of
-  six runs (r16, tools/README.rst).
+  guesses of a passing proof as a hint it ended in 61 to 112 s in seven
+  runs and gave no verdict after ten minutes in an eighth, so CI does not
+  run it (r16, tools/README.rst).
 * The new rule is exercised by 52 changed bins of the model's cases and by
   the bench's own check on every valid bin, a small set for a rule that
   holds on every flagged bin.
