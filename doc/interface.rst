@@ -56,8 +56,8 @@ Ports
      - out
      - 1
      - ``clk``
-     - bin erased: hit frame, erased frame or deviation, and from release
-       1.1 on also every bin with ``out_ingress`` = 1
+     - bin erased: hit frame, erased frame or deviation, and in releases
+       1.1 and 2.0 also every bin with ``out_ingress`` = 1
    * - ``out_ingress``
      - out
      - 1

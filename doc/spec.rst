@@ -301,12 +301,13 @@ with the ``V`` from before the frame's update. A bin's ``out_erasure`` is
 ``dev`` for such a frame, and 1 for every bin of a hit or erased frame, whose
 statistics are left as they were.
 
-From release 1.1 on, a bin also leaves with ``out_erasure`` = 1 whenever it
-leaves with ``out_ingress`` = 1, because the residue of a cancelled carrier
+In releases 1.1 and 2.0, a bin also leaves with ``out_erasure`` = 1 whenever
+it leaves with ``out_ingress`` = 1, because the residue of a cancelled carrier
 stays in its bin and the demapper must give it no weight. The output stage
 makes the OR, so the statistics, the floor and the requests see the
-erasure test's own result in both releases. Release 1.0 gives such a bin
-the erasure test's result alone.
+erasure test's own result in every release. Release 1.1 makes the OR on
+spare cells (ECO 1); from release 2.0 on it is in the RTL. Release 1.0
+gives such a bin the erasure test's result alone.
 
 Allocation request
   A bin requests a tracker when its new ``pers`` is at least ``PERS_LIMIT``

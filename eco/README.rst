@@ -1,76 +1,71 @@
-=====================
-Functional ECO 1
-=====================
+=================
+Metal-only ECOs
+=================
 
-Release 1.0 is frozen at its base layers, so functional changes after it are
-made on the spare cells with metal and via changes only. Each such change is
-a patch in this folder, applied by make to a copy of the frozen RTL, model,
-bench cases and testbench under build/. The files outside this folder stay
-as release 1.0 has them, so that ``make`` still rebuilds release 1.0's
-database byte for byte.
+Once a release is frozen at its base layers, a functional change can still
+go in on the spare cells with metal and via changes only. Release 1.1 was
+made that way from release 1.0 (ECO 1: every bin with ``out_ingress`` leaves
+with ``out_erasure``). From release 2.0 on, ECO 1's function is in the RTL,
+and ECO 1's patch, stage, configuration and equivalence hints stay at the
+release 1.1 commit fc069ce, which rebuilds both releases
+(doc/release.rst). This folder keeps the method for the next ECO on 2.0.
 
-ECO 1: flagged bins leave erased
-================================
+Making an ECO
+=============
 
-The demapper gives no weight to a bin that a tracker is cancelling, because
-the residue of the cancelled carrier stays in that bin. From release 1.1 on,
-``out_erasure`` is 1 for every bin whose ``out_ingress`` is 1, as well as in
-the cases of release 1.0 (hit frame, erased frame, deviation).
+We change the RTL, the model and the bench cases first, on a branch of the
+release commit, so that the model's cases and the bench describe the new
+function. The final database of the release is rebuilt by ``make gds``; it
+comes out byte for byte as released.
 
-eco1.patch changes:
+1. Synthesize the changed RTL into a folder of its own (``make synth
+   BUILD_DIR=build/eco``) and compare the changed registers' fan-in cones
+   with the release's final netlist::
 
-.. list-table::
-   :header-rows: 1
+     python3 scripts/eco_cones.py build/ins/6_final.v build/eco/1_synth.v \
+       --register 'u_output.out_erasure*' --lib SLOW.lib ... --out build/eco/cones.rpt
 
-   * - file
-     - change
-   * - rtl/ins_output.sv
-     - ``out_erasure`` takes ``stage[1].valid & (stage[1].erasure | flag)``,
-       the flag that ``out_ingress`` takes too
-   * - model/ins_model.py
-     - bit 45 of each output record is erasure or ingress; the frame's own
-       erasure result is unchanged, because nothing but the port sees it
-   * - model/test_model.py
-     - a silent frame with one tracker on bin 300 must give that bin
-       erasure and ingress, and every other bin neither
-   * - tests/cases/\*/expect.hex
-     - regenerated from the patched model: 52 records change, each from
-       erasure 0 to 1 with ingress 1
-   * - tb/ins_tb.sv
-     - every valid bin with ``out_ingress`` 1 and ``out_erasure`` 0 fails the
-       run, in every test
+   The report says, for each changed register, whether its new cone is a
+   frozen cone, a frozen cone joined with another, or something new. Only
+   the first two can be built from a few spare gates.
 
-The testbench names its case folder by plusarg, so the patched design
-description gives every bench run ``+cases=`` with the copy's folder
-(scripts/eco_design.py).
+2. Write the ECO's stage as a layout script on ``build/ins/6_final.odb``. It
+   sources flow/eco_spares.tcl, finds the cone's nets and drivers with
+   ``eco_net`` and ``eco_driver``, takes the nearest free spare of each
+   master with ``eco_spare``, lifts the spare's dont_touch, wires it, and
+   routes only the nets whose pins changed (``global_route
+   -start_incremental`` before the edit, ``-end_incremental`` and
+   ``detailed_route`` after it). It must add, remove, move and resize no
+   cell, and it writes build/eco/6_final.{odb,def,v,sdc} and a list of the
+   rerouted nets, one ``net NAME`` line each, in build/eco/eco_edit.rpt.
 
-The ECO
-=======
+3. Merge the GDS (``make gds BUILD_DIR=build/eco -o build/eco/6_final.def``)
+   and compare both layouts with ``make eco-compare``: scripts/def_compare.py
+   checks that only the listed nets changed and no cell moved, and
+   scripts/gds_compare.py that every layer outside ECO_LAYERS is equal
+   shape for shape. The fill depends on each layer's own shapes and on the
+   cell outlines only, so it stays equal on every layer that the ECO leaves
+   alone.
 
-``make eco1`` applies the patch to build/eco1/src, synthesizes the patched
-RTL, compares the changed register's input cone with release 1.0's final
-netlist (scripts/eco_cones.py, build/eco1/cones.rpt), runs the ECO stage
-(flow/eco1.tcl) on release 1.0's final database, and merges the ECO's GDS
-and writes its views. The cone comparison finds that the fan-in of
-``u_output.out_erasure`` is its frozen cone joined with the frozen cone of
-``u_output.out_ingress``, so the edit is an OR of the two registers' frozen
-input nets. The stage finds both nets and their drivers in the database,
-takes the nearest free ``sg13g2_buf_4`` spare to the ingress net's driver and
-the nearest free ``sg13g2_mux2_2`` spare to the erasure register, and wires
-the mux as an OR (select and one data input on the register's old input,
-the other data input on the buffered ingress net). No cell is added, moved
-or resized, and only the nets whose pins change are routed again. The GDS
-merge (flow/gds.py) then fills every layer again from the ECO's DEF. The
-fill of each layer depends only on that layer's own shapes (NWell for the
-Activ and GatPoly fill) and on the cell or SRAM outlines, so on every layer
-that the ECO leaves alone it comes out equal to release 1.0's, which
-``make eco1-compare`` checks layer by layer.
+Proving it
+==========
 
-The ECO is signed off with signoff/ins_eco1.toml, which names the patched
-copy as the design and freezes release 1.0's ports, pins, outline,
-placement, clock tree, base layers and top metals. ``make eco1-checks``
-runs the project's own checks on the ECO's layout, and ``make signoff``
-runs both releases' sign-off in turn. ``make equiv-eco1`` proves the ECO's
-routed netlist equal to the patched RTL. The equivalence checker's search on
-it needs hints beyond the synthesis stages to end reliably (tools/README.rst),
-and a later ECO, whose netlist differs, needs its own.
+The ECO's sign-off configuration is a copy of signoff/ins.toml whose design
+and files name the ECO's folder and which also includes
+signoff/eco_frozen.toml. That file freezes the release's ports, pins, pin
+order, outline, placement, clock tree, base layers and top metals, and sets
+goals of zero cells added, removed, moved and resized. The sign-off tool then
+judges the ECO like a release, and the project's own checks (``make
+final-check gate-checks-final clock-report`` with ``BUILD_DIR=build/eco``)
+run on its layout.
+
+The equivalence checker proves the ECO's routed netlist equal to the changed
+RTL as for a release (tools/README.rst). Its search on a patched netlist
+may need hints beyond the synthesis stages to end: ECO 1's proof ended in
+one to two minutes with a passing run's register guesses, and gave no
+verdict in 50 minutes without them (run r16).
+
+Release 1.1 changed eight masks (Via1 to Via4 and Metal2 to Metal5). Holding
+the changed nets under Metal3 would have kept four more, but the router then
+rerouted the whole block, so a later ECO should try it only with the other
+nets' wires held (the sign-off tool's closing notes give a way).

@@ -697,7 +697,11 @@ class Model:
         ingress = np.zeros(POINTS, dtype=np.int64)
         for bin_index in frame.ingress:
             ingress[bin_index] = 1
-        words = ((erasure << 45) | (ingress << 44) | (np.arange(POINTS, dtype=np.int64) << 32)
+
+        # A flagged bin leaves erased as well. Only the port sees this, so
+        # frame.erasure keeps the erasure test's own result.
+        words = (((erasure | ingress) << 45) | (ingress << 44)
+                 | (np.arange(POINTS, dtype=np.int64) << 32)
                  | ((out_r & 0xFFFF) << 16) | (out_i & 0xFFFF))
         self.expect.append(("frame", frame.epoch, frame.number, words))
 

@@ -199,3 +199,17 @@ def test_seventh_carrier_gets_freed_tracker():
     assert start_frame == retire_frame + 1
     assert trackers[freed].active and trackers[freed].bin == bins[6]
     assert model.frames[-1].ingress == frozenset(bins[:stopped] + bins[stopped + 1:])
+
+
+# output records
+
+def test_flagged_bin_leaves_erased():
+    model = make_model(CTRL=1)
+    reserve(model, 0, 300)
+    feed(model, np.zeros(m.POINTS, dtype=complex), m.POINTS)
+    frame = model.frames[0]
+    assert frame.ingress == frozenset([300])
+    assert not frame.hit and not frame.erased and frame.erasure[300] == 0
+    words = model.expect_words()[:m.POINTS]
+    assert (words[300] >> 44) & 3 == 3
+    assert all((word >> 44) & 3 == 0 for bin_index, word in enumerate(words) if bin_index != 300)

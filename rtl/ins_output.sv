@@ -233,7 +233,7 @@ module ins_output
       out_ingress <= 1'b0;
     end else begin
       out_valid <= stage[1].valid;
-      out_erasure <= stage[1].valid & stage[1].erasure;
+      out_erasure <= stage[1].valid & (stage[1].erasure | flag);
       out_ingress <= stage[1].valid & flag;
       if (stage[1].valid) begin
         out_bin <= stage[1].bin;

@@ -3,10 +3,7 @@
 # Two chains run side by side: the sign-off tool's RTL checks and the model
 # tests, and the layout with the checks that read it. Inside the layout chain,
 # steps that need only the placement run beside the routing, and the netlist
-# checks and ECO 1's stage beside the sign-off tool's layout checks. ECO 1's
-# equivalence (make equiv-eco1) is not a CI step: its search is not
-# repeatable. With its hints it ended in one to two minutes in seven runs,
-# and in the eighth, a CI run, it had given no verdict after ten. A step that
+# checks beside the sign-off tool's layout checks. A step that
 # fails is counted, and later steps that need its output still run where
 # they can. The thread counts keep the machine's 15 cores at most full. The last line gives
 # the totals, and build/ci/times.txt the time of each step.
@@ -14,7 +11,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 steps=(model-test vectors-check signoff-ci place floorplan-check early eco final-check signoff-layout equiv-final
-  gate-checks-final eco1-stage)
+  gate-checks-final)
 rm -rf build/ci
 mkdir -p build/ci
 
@@ -48,7 +45,6 @@ layout_chain() {
   step final-check
   step equiv-final
   step gate-checks-final
-  step eco1-stage
   wait
 }
 

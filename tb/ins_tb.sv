@@ -892,6 +892,9 @@ module ins_tb;
         fail("out_valid high during core reset");
       end else if (out_valid) begin
         last_bin_count = clk_count;
+        if (out_ingress && !out_erasure) begin
+          fail($sformatf("bin %0d leaves with out_ingress 1 and out_erasure 0", out_bin));
+        end
         if (tone_mode) begin
           check_tone_bin();
         end else if (case_mode) begin

@@ -4,8 +4,8 @@
 # rerouted: tests/eco/test_def_compare.sh [START ECO EDIT [DIR]]
 set -e
 start=${1:-build/ins/6_final.def}
-eco=${2:-build/eco1/6_final.def}
-edit=${3:-build/eco1/eco1_edit.rpt}
+eco=${2:-build/eco/6_final.def}
+edit=${3:-build/eco/eco_edit.rpt}
 if [ -n "$4" ]; then
   dir=$4
   mkdir -p "$dir"
