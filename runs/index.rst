@@ -197,6 +197,17 @@ and router DRC count start with the first routed run.
      - 0
      - 2.48 cells, 7.84 die
      - r16_release.rst
+   * - r17
+     - fc069ce (layout)
+     - power breakdown of release 1.1
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r17_power_before.rst
 
 runs/signoff.csv holds the figures of r12 (rows ``ins``) and of r15 (rows
 ``ins_eco1``) as the sign-off tool wrote them with ``--record``; it is
