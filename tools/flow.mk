@@ -8,6 +8,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 
 GATESYN := gatesyn
 LAYPNR := laypnr -threads $(THREADS) -no_splash -exit
+OPENROAD := openroad -threads 4 -no_splash -exit
 
 SYN_INPUTS := tools/syn.tcl $(RTL_FILES) $(SDC_FILES)
 FLOORPLAN_INPUTS := $(BUILD_DIR)/1_synth.v $(SDC_FILES) flow/settings.tcl flow/load.tcl flow/rc.tcl \
@@ -165,6 +166,35 @@ $(BUILD_DIR)/.leakage.sha: $(BUILD_DIR)/6_final.def FORCE
 
 $(BUILD_DIR)/leakage_%.rpt: $(BUILD_DIR)/.leakage.sha
 	VIEW_CORNER=$* STAGE_LOG=leakage_$* BUILD_DIR=$(BUILD_DIR) PNR="$(LAYPNR)" flow/run.sh leakage
+
+# Power of a final layout (POWER_LAYOUT) at the typical corner with the
+# activity, port constraints and macro views of a sign-off run on it
+# (POWER_SIGNOFF), by group, unit and register, into build/power/POWER_NAME.
+# The session's log goes there too, so that a finished release's folders are
+# only read. This step runs in OpenROAD, not the layout tool: the layout
+# tool gives each flip-flop's clock pin half the internal power that
+# sign-off's power check gives it (r17), so its breakdown does not add up to
+# the signed-off figure, and OpenROAD's equals sign-off's cell by cell.
+POWER_LAYOUT ?= $(BUILD_DIR)
+POWER_SIGNOFF ?= build/signoff/ins
+POWER_NAME ?= ins
+POWER_DIR := build/power/$(POWER_NAME)
+POWER_DOC ?= $(POWER_DIR)/power_breakdown.rst
+
+.PHONY: power-breakdown
+power-breakdown: $(POWER_DOC)
+
+$(POWER_DIR)/instances.tsv: $(POWER_LAYOUT)/6_final.def $(POWER_SIGNOFF)/parasitics/typ_1p20V_25C.spef \
+  $(POWER_SIGNOFF)/activity/activity.tcl $(POWER_SIGNOFF)/power/ports.sdc $(SDC_FILES) flow/settings.tcl flow/power_breakdown.tcl
+	POWER_DEF=$(POWER_LAYOUT)/6_final.def POWER_SPEF=$(POWER_SIGNOFF)/parasitics/typ_1p20V_25C.spef \
+	  POWER_ACTIVITY=$(POWER_SIGNOFF)/activity/activity.tcl POWER_PORTS=$(POWER_SIGNOFF)/power/ports.sdc \
+	  POWER_MACRO_LIBS="$(wildcard $(POWER_SIGNOFF)/power/macro*.lib)" POWER_DIR=$(POWER_DIR) \
+	  BUILD_DIR=$(POWER_DIR) PNR="$(OPENROAD)" flow/run.sh power_breakdown
+
+$(POWER_DOC): $(POWER_DIR)/instances.tsv scripts/power_breakdown.py signoff/ins.toml
+	set -o pipefail; $(PYTHON) scripts/power_breakdown.py --dir $(POWER_DIR) --activity $(POWER_SIGNOFF)/activity/activity.tcl \
+	  --signoff $(POWER_SIGNOFF) --config signoff/ins.toml --rst $@.part | tee $(POWER_DIR)/summary.txt
+	mv $@.part $@
 
 # Worst setup and hold slack of the final layout in each mode at the slow and
 # fast corners, once with the kit's standard cell Liberty and once with the
