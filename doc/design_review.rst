@@ -176,3 +176,82 @@ finding.
      - The payload has no reset and is held until the core has seen the
        request low.
      - ``reset_ring`` (phase R5 D5 ring reset during a ring write)
+
+Review of the power recovery for 2.0
+====================================
+
+The clock gates of the power recovery (doc/power_recovery.rst) change the
+clocking, so the proposal was reviewed before its RTL was written, against
+the requirements, the design specification and the RTL of release 1.1, by
+working each bank's loads and readers cycle by cycle. The review found P1 to
+P8. Each fix went into the proposal before the RTL. The checks of the new
+gates are in tests/power (``make gate-enable-checks`` and
+``make gate-enable-mutants``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - ``engine_product`` behind a gate open on steps 1 to 8 misses its
+       clear at step 0, so the second threshold is twice the right one and
+       hits stop after the first frame.
+     - serious
+     - The product's gate opens on steps 0 to 8; the step-0 gate keeps the
+       snapshot registers only.
+     - ``floor`` (phase R1 D1) and ``workload``; the product gate's
+       shut-early mutant
+   * - P2
+     - The product gate shut at step 8 changes nothing in any case, because
+       no case sets bit 7 of ``HIT_THR``.
+     - moderate
+     - The gate checks compare every gate's pulses with its bank's load
+       condition, so a gate shut a cycle early fails there in every case.
+     - ``gate-enable-mutants``: shut-early mutant of ``u_product_gate``
+   * - P3
+     - A gate held open changes no output, because each bank keeps its load
+       condition, so no bench run can catch it and the saving is lost.
+     - moderate
+     - Gate checks bound into the design fail on a pulse without a load, and
+       the peak power is a sign-off goal.
+     - ``gate-enable-mutants``: held-open mutants; the ``power_mw`` goal
+   * - P4
+     - In a capture cycle (``scan_mode`` 1, ``scan_en`` 0) the macro read
+       registers behind a gate on ``scan_en`` hold when their read flag was
+       shifted in as 0, where the specification has them shift.
+     - moderate
+     - The G5 and G6 gates take ``scan_en | scan_mode`` as their test
+       enable, the read flops' own scan enable.
+     - scan shift check on the final netlist (``make gate-checks-final``)
+   * - P5
+     - A gate on the read registers' clock parts the macro read path's
+       launch and capture clocks higher in the tree, on the block's
+       tightest path.
+     - moderate
+     - The late-capture buffers stay below the gate, and the read paths
+       are judged at the slow corner in ``func`` and ``bist``.
+     - sign-off ``slack`` and ``corners``
+   * - P6
+     - The proposal gave the enable path half a cycle; it has the whole
+       cycle less the gate's setup and the tree below the gate.
+     - minor
+     - Text corrected.
+     - sign-off clock-gating checks at the slow corner
+   * - P7
+     - The savings left out the new cells' own power (0.4 mW) and overstated
+       how often G1 opens (0.6%, not 1.4%).
+     - minor
+     - Figures corrected.
+     - the power breakdown after the change (run record)
+   * - P8
+     - The configuration registers were left out for a wrong reason: the
+       request's synchronizer stages are on the scan chains.
+     - minor
+     - Reason corrected: a gate enabled through the crossing would be a new
+       crossing endpoint, for 1.5 mW.
+     - none needed
