@@ -463,7 +463,14 @@ Scan
 Clock gating
   Each tracker, each FFT stage group, the symbol buffer and each statistics
   bank has a clock gate (``ins_clock_gate``, a latch-based gate with a test
-  enable) on its enable.
+  enable) on its enable. Banks that load rarely have one too, opened by
+  their own load condition: the window's prefix store, the allocator's
+  request list and its copy for the grant loop, and the five step groups of
+  the impulse threshold engine. The read register of each one-port macro and
+  the port A read register of each two-port macro are clocked only in the
+  cycle after a read at the macro's pins. Their gates take ``scan_en |
+  scan_mode`` as test enable, so that these registers still shift in
+  capture, and every other gate takes ``scan_en``.
 
 Wrappers
   Every SRAM, clock gate, clock mux and synchronizer stands behind an
@@ -542,11 +549,11 @@ the timer finds them in each mode (``tck`` stands for ``tck``,
      - endpoints
    * - ``rst_n``
      - 3
-     - 17,700
+     - 17,746
      - 3
      - its two synchronizer flops and the bypass mux input, which
        ``scan_mode`` = 0 deselects. In ``shift`` mode the reset pins of the
-       17,685 core flops, 14 clock gate enables and the ring node's
+       17,704 core flops, 41 clock gate enables and the ring node's
        synchronizer of the core reset state.
    * - ``ring_rst_n``
      - 3
@@ -615,7 +622,7 @@ failed the ``ring_tap`` run with this probe alone.
 Over the three modes the timer checks 185,395 endpoints, and 18,761 of them
 are under an exception (374 each in ``func`` and ``bist``, 18,013 in
 ``shift``). Summed over each exception's own selection they are 73,204
-by this report and 73,210 in sign-off's record (r12). The 17,700 endpoints of ``rst_n`` in ``shift``
+by this report and 73,210 in sign-off's record (r12). The 17,746 endpoints of ``rst_n`` in ``shift``
 mode are counted four times there: the port's input delay is given on
 ``clk``, so the crossing pair from ``clk`` to ``tck`` selects them too,
 although the port's own pair takes precedence.
@@ -637,7 +644,7 @@ in the timer but hold nothing, so they are not counted.
      - least recovery slack (slow)
      - least removal slack (fast)
    * - ``rst_n``
-     - 17,685
+     - 17,704
      - 17.02 ns
      - 0.029 ns
    * - ``ring_rst_n``
@@ -650,7 +657,7 @@ in the timer but hold nothing, so they are not counted.
      - 0.493 ns
 
 The least removal slack of ``rst_n`` is at ``u_core_reset_sync.stage[1]``.
-The 15 other endpoints of ``rst_n`` (clock gate enables and the ring node's
+The 42 other endpoints of ``rst_n`` (clock gate enables and the ring node's
 synchronizer input) meet setup and hold with 0.157 ns or more.
 
 Sizing

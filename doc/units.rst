@@ -11,14 +11,15 @@ Clocks, resets and test
 =======================
 
 Every core unit runs on ``core_clk`` (``clk``, or ``tck`` in ``scan_mode``)
-and ``core_rst_n`` (synchronized ``rst_n``). ``test_en`` (``scan_en``) goes to
-the test enable of every clock gate. ``clear`` is a one-cycle pulse from
-``ins_ctrl`` after each core reset and after each memory test: the canceller
-releases every tracker, the allocator drops its request list, reservations
-and queued flag changes, the output stage drops pending flag changes and
-sweeps the flag memory, and the statistics banks sweep their macros and
-restart the warm-up count. ``sweep_busy`` is high from the cycle after
-``clear`` until the sweep has written its last word.
+and ``core_rst_n`` (synchronized ``rst_n``). ``test_en`` (``scan_en``) goes
+to the test enable of every clock gate except those of the SRAM read
+registers, which take ``read_test_en`` (``scan_en | scan_mode``). ``clear``
+is a one-cycle pulse from ``ins_ctrl`` after each core reset and after each
+memory test: the canceller releases every tracker, the allocator drops its
+request list, reservations and queued flag changes, the output stage drops
+pending flag changes and sweeps the flag memory, and the statistics banks
+sweep their macros and restart the warm-up count. ``sweep_busy`` is high
+from the cycle after ``clear`` until the sweep has written its last word.
 
 Input stage to canceller (``s_``)
 =================================

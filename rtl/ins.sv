@@ -43,6 +43,7 @@ module ins
   logic node_rst_n;
   logic tap_rst_n;
   logic test_en;
+  logic read_test_en;
 
   ins_clock_mux u_core_clock_mux (
     .clk_func (clk),
@@ -80,6 +81,7 @@ module ins
   );
 
   assign test_en = scan_en;
+  assign read_test_en = scan_en | scan_mode;
 
   // chains are stitched in the layout flow
   assign scan_out = '0;
@@ -385,6 +387,7 @@ module ins
   ins_window u_window (
     .clk     (core_clk),
     .rst_n   (core_rst_n),
+    .test_en (test_en),
     .r_valid (r_valid),
     .r_i     (r_i),
     .r_q     (r_q),
@@ -402,6 +405,7 @@ module ins
     .clk           (core_clk),
     .rst_n         (core_rst_n),
     .test_en       (test_en),
+    .read_test_en  (read_test_en),
     .w_tick        (w_tick),
     .w_i           (w_i),
     .w_q           (w_q),
@@ -421,6 +425,7 @@ module ins
   ins_impulse u_impulse (
     .clk             (core_clk),
     .rst_n           (core_rst_n),
+    .test_en         (test_en),
     .enable_rise     (enable_rise),
     .cfg_hit_thr     (cfg_hit_thr),
     .cfg_floor_shift (cfg_floor_shift),
@@ -440,24 +445,25 @@ module ins
 
   // symbol buffer, bit-reversed to natural order
   ins_symbuf u_symbuf (
-    .clk       (core_clk),
-    .rst_n     (core_rst_n),
-    .test_en   (test_en),
-    .f_tick    (f_tick),
-    .f_i       (f_i),
-    .f_q       (f_q),
-    .f_first   (f_first),
-    .f_desc    (f_desc),
-    .d_valid   (d_valid),
-    .d_hit     (d_hit),
-    .d_fb      (d_fb),
-    .b_valid   (b_valid),
-    .b_bin     (b_bin),
-    .b_i       (b_i),
-    .b_q       (b_q),
-    .b_desc    (b_desc),
-    .bist_cmd  (bist_cmd),
-    .bist_fail (symbuf_bist_fail)
+    .clk          (core_clk),
+    .rst_n        (core_rst_n),
+    .test_en      (test_en),
+    .read_test_en (read_test_en),
+    .f_tick       (f_tick),
+    .f_i          (f_i),
+    .f_q          (f_q),
+    .f_first      (f_first),
+    .f_desc       (f_desc),
+    .d_valid      (d_valid),
+    .d_hit        (d_hit),
+    .d_fb         (d_fb),
+    .b_valid      (b_valid),
+    .b_bin        (b_bin),
+    .b_i          (b_i),
+    .b_q          (b_q),
+    .b_desc       (b_desc),
+    .bist_cmd     (bist_cmd),
+    .bist_fail    (symbuf_bist_fail)
   );
 
   // bin statistics and erasure test
@@ -465,6 +471,7 @@ module ins
     .clk            (core_clk),
     .rst_n          (core_rst_n),
     .test_en        (test_en),
+    .read_test_en   (read_test_en),
     .clear          (clear),
     .sweep_busy     (stats_sweep_busy),
     .cfg_mean_shift (cfg_mean_shift),
@@ -496,6 +503,7 @@ module ins
   ins_alloc u_alloc (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
+    .test_en       (test_en),
     .clear         (clear),
     .cfg_guard     (cfg_guard),
     .req_valid     (req_valid),
@@ -519,29 +527,30 @@ module ins
 
   // output stage and ingress flags
   ins_output u_output (
-    .clk         (core_clk),
-    .rst_n       (core_rst_n),
-    .test_en     (test_en),
-    .clear       (clear),
-    .sweep_busy  (output_sweep_busy),
-    .o_valid     (o_valid),
-    .o_bin       (o_bin),
-    .o_i         (o_i),
-    .o_q         (o_q),
-    .o_erasure   (o_erasure),
-    .o_frame     (o_frame),
-    .chg_valid   (chg_valid),
-    .chg_bin     (chg_bin),
-    .chg_value   (chg_value),
-    .chg_frame   (chg_frame),
-    .out_i       (out_i),
-    .out_q       (out_q),
-    .out_bin     (out_bin),
-    .out_erasure (out_erasure),
-    .out_ingress (out_ingress),
-    .out_valid   (out_valid),
-    .bist_cmd    (bist_cmd),
-    .bist_fail   (output_bist_fail)
+    .clk          (core_clk),
+    .rst_n        (core_rst_n),
+    .test_en      (test_en),
+    .read_test_en (read_test_en),
+    .clear        (clear),
+    .sweep_busy   (output_sweep_busy),
+    .o_valid      (o_valid),
+    .o_bin        (o_bin),
+    .o_i          (o_i),
+    .o_q          (o_q),
+    .o_erasure    (o_erasure),
+    .o_frame      (o_frame),
+    .chg_valid    (chg_valid),
+    .chg_bin      (chg_bin),
+    .chg_value    (chg_value),
+    .chg_frame    (chg_frame),
+    .out_i        (out_i),
+    .out_q        (out_q),
+    .out_bin      (out_bin),
+    .out_erasure  (out_erasure),
+    .out_ingress  (out_ingress),
+    .out_valid    (out_valid),
+    .bist_cmd     (bist_cmd),
+    .bist_fail    (output_bist_fail)
   );
 
 endmodule

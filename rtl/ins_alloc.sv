@@ -11,6 +11,7 @@ module ins_alloc
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      test_en,
   input  logic                      clear,
   input  logic [7:0]                cfg_guard,
   input  logic                      req_valid,
@@ -40,6 +41,8 @@ module ins_alloc
   logic [31:0]      list_power [LIST];
   logic [LIST-1:0]  base_valid;
   logic [LIST-1:0]  stronger;
+  logic             list_clk;
+  logic             list_enable;
 
   assign base_valid = pass_end ? '0 : list_valid;
 
@@ -52,10 +55,6 @@ module ins_alloc
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       list_valid <= '0;
-      for (int k = 0; k < LIST; k++) begin
-        list_bin[k] <= '0;
-        list_power[k] <= '0;
-      end
     end else if (clear) begin
       list_valid <= '0;
     end else if (req_valid) begin
@@ -63,17 +62,46 @@ module ins_alloc
         if (!stronger[k]) begin
           if (k == 0 || stronger[k-1]) begin
             list_valid[k] <= 1'b1;
-            list_bin[k] <= req_bin;
-            list_power[k] <= req_power;
           end else begin
             list_valid[k] <= base_valid[k-1];
-            list_bin[k] <= list_bin[k-1];
-            list_power[k] <= list_power[k-1];
           end
         end
       end
     end else if (pass_end) begin
       list_valid <= '0;
+    end
+  end
+
+  // list entries
+  // Both gates here stay open during reset, so the flops behind them take
+  // their reset even without a falling reset edge.
+  assign list_enable = req_valid || !rst_n;
+
+  ins_clock_gate u_list_gate (
+    .clk     (clk),
+    .enable  (list_enable),
+    .test_en (test_en),
+    .gclk    (list_clk)
+  );
+
+  always_ff @(posedge list_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < LIST; k++) begin
+        list_bin[k] <= '0;
+        list_power[k] <= '0;
+      end
+    end else if (req_valid && !clear) begin
+      for (int k = 0; k < LIST; k++) begin
+        if (!stronger[k]) begin
+          if (k == 0 || stronger[k-1]) begin
+            list_bin[k] <= req_bin;
+            list_power[k] <= req_power;
+          end else begin
+            list_bin[k] <= list_bin[k-1];
+            list_power[k] <= list_power[k-1];
+          end
+        end
+      end
     end
   end
 
@@ -108,6 +136,8 @@ module ins_alloc
   logic [3:0]             loop_index;
   logic [LIST-1:0]        loop_valid;
   logic [BIN_W-1:0]       loop_bin [LIST];
+  logic                   loop_clk;
+  logic                   loop_enable;
   logic                   loop_step;
   logic [BIN_W-1:0]       entry_bin;
   logic [TRACKERS-1:0]    near;
@@ -144,9 +174,6 @@ module ins_alloc
       loop_busy <= 1'b0;
       loop_index <= '0;
       loop_valid <= '0;
-      for (int k = 0; k < LIST; k++) begin
-        loop_bin[k] <= '0;
-      end
     end else if (clear) begin
       loop_busy <= 1'b0;
       loop_valid <= '0;
@@ -154,12 +181,31 @@ module ins_alloc
       loop_busy <= 1'b1;
       loop_index <= '0;
       loop_valid <= list_valid;
-      loop_bin <= list_bin;
     end else if (loop_step) begin
       loop_index <= loop_index + 4'd1;
       if (!loop_valid[loop_index] || (&loop_index)) begin
         loop_busy <= 1'b0;
       end
+    end
+  end
+
+  // grant loop copy of the bins
+  assign loop_enable = pass_end || !rst_n;
+
+  ins_clock_gate u_loop_gate (
+    .clk     (clk),
+    .enable  (loop_enable),
+    .test_en (test_en),
+    .gclk    (loop_clk)
+  );
+
+  always_ff @(posedge loop_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < LIST; k++) begin
+        loop_bin[k] <= '0;
+      end
+    end else if (pass_end && !clear) begin
+      loop_bin <= list_bin;
     end
   end
 

@@ -10,6 +10,7 @@ module ins_fft
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   test_en,
+  input  logic                   read_test_en,
   input  logic                   w_tick,
   input  logic [15:0]            w_i,
   input  logic [15:0]            w_q,
@@ -350,6 +351,7 @@ module ins_fft
   ) u_delay1024_a (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_en   (read_test_en),
     .wr_en     (mem_wr_en[0]),
     .wr_addr   (mem_wr_addr[0]),
     .wr_data   (mem_wr_data[0]),
@@ -366,6 +368,7 @@ module ins_fft
   ) u_delay1024_b (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_en   (read_test_en),
     .wr_en     (mem_wr_en[1]),
     .wr_addr   (mem_wr_addr[1]),
     .wr_data   (mem_wr_data[1]),
@@ -382,6 +385,7 @@ module ins_fft
   ) u_delay512 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_en   (read_test_en),
     .wr_en     (mem_wr_en[2]),
     .wr_addr   (mem_wr_addr[2]),
     .wr_data   (mem_wr_data[2]),
@@ -398,6 +402,7 @@ module ins_fft
   ) u_delay256 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_en   (read_test_en),
     .wr_en     (mem_wr_en[3]),
     .wr_addr   (mem_wr_addr[3][7:0]),
     .wr_data   (mem_wr_data[3]),
@@ -414,6 +419,7 @@ module ins_fft
   ) u_delay128 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_en   (read_test_en),
     .wr_en     (mem_wr_en[4]),
     .wr_addr   (mem_wr_addr[4][7:0]),
     .wr_data   (mem_wr_data[4]),
@@ -430,6 +436,7 @@ module ins_fft
   ) u_delay64 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_en   (read_test_en),
     .wr_en     (mem_wr_en[5]),
     .wr_addr   (mem_wr_addr[5][7:0]),
     .wr_data   (mem_wr_data[5]),

@@ -11,6 +11,7 @@ module ins_impulse
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_en,
   input  logic              enable_rise,
   input  logic [7:0]        cfg_hit_thr,
   input  logic [2:0]        cfg_floor_shift,
@@ -183,70 +184,138 @@ module ins_impulse
   assign restart = floor_load | floor_write;
   assign bit_index = 3'(step - 4'd1);
 
+  // Each step group has its own clock gate. The gates stay open during
+  // reset, so the flops behind them take their reset even without a falling
+  // reset edge.
+  logic            snapshot_clk;
+  logic            product_clk;
+  logic            difference_clk;
+  logic            update_clk;
+  logic            publish_clk;
+  logic            snapshot_enable;
+  logic            product_enable;
+  logic            difference_enable;
+  logic            update_enable;
+  logic            publish_enable;
+
+  assign snapshot_enable = step == 4'd0 || !rst_n;
+  assign product_enable = step <= 4'd8 || !rst_n;
+  assign difference_enable = step == 4'd9 || !rst_n;
+  assign update_enable = step == 4'd10 || !rst_n;
+  assign publish_enable = step == 4'd11 || !rst_n;
+
+  ins_clock_gate u_snapshot_gate (
+    .clk     (clk),
+    .enable  (snapshot_enable),
+    .test_en (test_en),
+    .gclk    (snapshot_clk)
+  );
+
+  ins_clock_gate u_product_gate (
+    .clk     (clk),
+    .enable  (product_enable),
+    .test_en (test_en),
+    .gclk    (product_clk)
+  );
+
+  ins_clock_gate u_difference_gate (
+    .clk     (clk),
+    .enable  (difference_enable),
+    .test_en (test_en),
+    .gclk    (difference_clk)
+  );
+
+  ins_clock_gate u_update_gate (
+    .clk     (clk),
+    .enable  (update_enable),
+    .test_en (test_en),
+    .gclk    (update_clk)
+  );
+
+  ins_clock_gate u_publish_gate (
+    .clk     (clk),
+    .enable  (publish_enable),
+    .test_en (test_en),
+    .gclk    (publish_clk)
+  );
+
+  // step counter
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= '0;
+    end else if (restart) begin
+      step <= '0;
+    end else begin
+      step <= (step == 4'd12) ? 4'd0 : step + 4'd1;
+    end
+  end
+
+  // snapshot
+  always_ff @(posedge snapshot_clk or negedge rst_n) begin
+    if (!rst_n) begin
       engine_floor <= '0;
       engine_thr <= '0;
       engine_shift <= '0;
       engine_min <= '0;
+    end else if (!restart && step == 4'd0) begin
+      engine_floor <= floor_value_full;
+      engine_thr <= cfg_hit_thr;
+      engine_shift <= cfg_floor_shift;
+      engine_min <= FW'({cfg_floor_min, 12'b0});
+    end
+  end
+
+  // HIT_THR * F, one bit a cycle, after the clear at step 0
+  always_ff @(posedge product_clk or negedge rst_n) begin
+    if (!rst_n) begin
       engine_product <= '0;
+    end else if (!restart) begin
+      if (step == 4'd0) begin
+        engine_product <= '0;
+      end else if (step <= 4'd8 && engine_thr[bit_index]) begin
+        engine_product <= engine_product + (PW'(engine_floor) << bit_index);
+      end
+    end
+  end
+
+  // thrF - F and F * 2^s - F
+  always_ff @(posedge difference_clk or negedge rst_n) begin
+    if (!rst_n) begin
       engine_diff <= '0;
       engine_scaled <= '0;
+    end else if (!restart && step == 4'd9) begin
+      engine_diff <= TW'(engine_product >> 4) - TW'(engine_floor);
+      engine_scaled <= (FW + 7)'((FW + 7)'(engine_floor) << engine_shift) - (FW + 7)'(engine_floor);
+    end
+  end
+
+  // clipped update and head
+  always_ff @(posedge update_clk or negedge rst_n) begin
+    if (!rst_n) begin
       engine_raw <= '0;
       engine_head <= '0;
+    end else if (!restart && step == 4'd10) begin
+      engine_raw <= TW'(engine_floor) + TW'($signed(engine_diff) >>> engine_shift);
+      engine_head <= FW'(engine_scaled >> engine_shift);
+    end
+  end
+
+  // clamp, publish
+  always_ff @(posedge publish_clk or negedge rst_n) begin
+    if (!rst_n) begin
       threshold_int <= '1;
       floor_clipped <= '0;
       head <= '0;
       head_margin <= '0;
       shift <= '0;
       floor_min_full <= '0;
-    end else if (restart) begin
-      step <= '0;
-    end else begin
-      step <= (step == 4'd12) ? 4'd0 : step + 4'd1;
-      case (step)
-        // snapshot
-        4'd0: begin
-          engine_floor <= floor_value_full;
-          engine_thr <= cfg_hit_thr;
-          engine_shift <= cfg_floor_shift;
-          engine_min <= FW'({cfg_floor_min, 12'b0});
-          engine_product <= '0;
-        end
-
-        // HIT_THR * F, one bit a cycle
-        4'd1, 4'd2, 4'd3, 4'd4, 4'd5, 4'd6, 4'd7, 4'd8: begin
-          if (engine_thr[bit_index]) begin
-            engine_product <= engine_product + (PW'(engine_floor) << bit_index);
-          end
-        end
-
-        // thrF - F and F * 2^s - F
-        4'd9: begin
-          engine_diff <= TW'(engine_product >> 4) - TW'(engine_floor);
-          engine_scaled <= (FW + 7)'((FW + 7)'(engine_floor) << engine_shift) - (FW + 7)'(engine_floor);
-        end
-
-        // clipped update and head
-        4'd10: begin
-          engine_raw <= TW'(engine_floor) + TW'($signed(engine_diff) >>> engine_shift);
-          engine_head <= FW'(engine_scaled >> engine_shift);
-        end
-
-        // clamp, publish
-        4'd11: begin
-          threshold_int <= 48'(engine_product >> 16);
-          floor_clipped <= ($signed(engine_raw) < $signed(TW'(engine_min))) ? engine_min : engine_raw[FW-1:0];
-          head <= engine_head;
-          head_margin <= (FW + 2)'(engine_min) - (FW + 2)'(engine_head);
-          shift <= engine_shift;
-          floor_min_full <= engine_min;
-        end
-
-        default: begin
-        end
-      endcase
+    end else if (!restart && step == 4'd11) begin
+      threshold_int <= 48'(engine_product >> 16);
+      floor_clipped <= ($signed(engine_raw) < $signed(TW'(engine_min))) ? engine_min : engine_raw[FW-1:0];
+      head <= engine_head;
+      head_margin <= (FW + 2)'(engine_min) - (FW + 2)'(engine_head);
+      shift <= engine_shift;
+      floor_min_full <= engine_min;
     end
   end
 

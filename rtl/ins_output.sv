@@ -11,6 +11,7 @@ module ins_output
   input  logic               clk,
   input  logic               rst_n,
   input  logic               test_en,
+  input  logic               read_test_en,
   input  logic               clear,
   output logic               sweep_busy,
   input  logic               o_valid,
@@ -107,6 +108,7 @@ module ins_output
   ins_sram_2p #(.WORDS(256), .BITS(16)) u_flags (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_en   (read_test_en),
     .wr_en     (memory_write),
     .wr_addr   (memory_address),
     .wr_data   (memory_data),

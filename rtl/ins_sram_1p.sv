@@ -7,6 +7,7 @@ module ins_sram_1p
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     test_en,
   input  logic                     en,
   input  logic                     we,
   input  logic [$clog2(WORDS)-1:0] addr,
@@ -30,6 +31,9 @@ module ins_sram_1p
   logic              ren;
   logic [BITS-1:0]   dout;
   logic [BITS-1:0]   mask;
+  logic              read_q;
+  logic              read_clk;
+  logic              read_enable;
 
   assign mask = '1;
   assign men = en && !block;
@@ -79,8 +83,30 @@ module ins_sram_1p
     );
   end
 
-  // output register at the macro pins
+  // DOUT changes only on a read, so rdata is clocked only in the cycle after
+  // a read at the macro pins, functional or memory test (block keeps the
+  // functional read low while the test owns the macro). The gate stays open
+  // during reset for the reset value, and in every scan mode cycle so that
+  // rdata shifts in capture like the other read flops.
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_q <= 1'b0;
+    end else begin
+      read_q <= ren || (bist_men && bist_ren);
+    end
+  end
+
+  assign read_enable = read_q || !rst_n;
+
+  ins_clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (read_enable),
+    .test_en (test_en),
+    .gclk    (read_clk)
+  );
+
+  // output register at the macro pins
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       rdata <= '0;
     end else begin

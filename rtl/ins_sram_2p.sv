@@ -7,6 +7,7 @@ module ins_sram_2p
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     test_en,
   input  logic                     wr_en,
   input  logic [$clog2(WORDS)-1:0] wr_addr,
   input  logic [BITS-1:0]          wr_data,
@@ -34,6 +35,9 @@ module ins_sram_2p
   logic [BITS-1:0]   a_dout;
   logic [BITS-1:0]   b_dout;
   logic [BITS-1:0]   a_dout_q;
+  logic              a_read_q;
+  logic              a_dout_clk;
+  logic              a_dout_enable;
   logic [BITS-1:0]   mask;
 
   assign mask = '1;
@@ -158,9 +162,36 @@ module ins_sram_2p
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_data <= '0;
-      a_dout_q <= '0;
     end else begin
       rd_data <= b_dout;
+    end
+  end
+
+  // Port A is read only by the memory test, and A_DOUT changes only on a
+  // read, so a_dout_q is clocked only in the cycle after a port A read. The
+  // gate stays open during reset for the reset values, and in every scan
+  // mode cycle so that a_dout_q shifts in capture like the other read flops.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_read_q <= 1'b0;
+    end else begin
+      a_read_q <= bist_a_men && bist_a_ren;
+    end
+  end
+
+  assign a_dout_enable = a_read_q || !rst_n;
+
+  ins_clock_gate u_port_a_gate (
+    .clk     (clk),
+    .enable  (a_dout_enable),
+    .test_en (test_en),
+    .gclk    (a_dout_clk)
+  );
+
+  always_ff @(posedge a_dout_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_dout_q <= '0;
+    end else begin
       a_dout_q <= a_dout;
     end
   end

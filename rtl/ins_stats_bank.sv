@@ -11,6 +11,7 @@ module ins_stats_bank
   input  logic              clk,
   input  logic              rst_n,
   input  logic              test_en,
+  input  logic              read_test_en,
   input  logic              in_valid,
   input  logic [8:0]        in_word,
   input  logic              sweep,
@@ -81,6 +82,7 @@ module ins_stats_bank
   ins_sram_1p #(.WORDS(512), .BITS(64)) u_mv (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_en   (read_test_en),
     .en        (mem_en),
     .we        (mem_we),
     .addr      (mem_addr),
@@ -93,6 +95,7 @@ module ins_stats_bank
   ins_sram_1p #(.WORDS(512), .BITS(32)) u_pp (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_en   (read_test_en),
     .en        (mem_en),
     .we        (mem_we),
     .addr      (mem_addr),

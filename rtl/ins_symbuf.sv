@@ -12,6 +12,7 @@ module ins_symbuf
   input  logic              clk,
   input  logic              rst_n,
   input  logic              test_en,
+  input  logic              read_test_en,
   input  logic              f_tick,
   input  logic [15:0]       f_i,
   input  logic [15:0]       f_q,
@@ -124,6 +125,7 @@ module ins_symbuf
   ins_sram_2p #(.WORDS(512), .BITS(32)) u_bank0 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_en   (read_test_en),
     .wr_en     (write_bank[0]),
     .wr_addr   (write_address[8:0]),
     .wr_data   (write_data),
@@ -137,6 +139,7 @@ module ins_symbuf
   ins_sram_2p #(.WORDS(512), .BITS(32)) u_bank1 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_en   (read_test_en),
     .wr_en     (write_bank[1]),
     .wr_addr   (write_address[8:0]),
     .wr_data   (write_data),
@@ -150,6 +153,7 @@ module ins_symbuf
   ins_sram_2p #(.WORDS(512), .BITS(32)) u_bank2 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_en   (read_test_en),
     .wr_en     (write_bank[2]),
     .wr_addr   (write_address[8:0]),
     .wr_data   (write_data),
@@ -163,6 +167,7 @@ module ins_symbuf
   ins_sram_2p #(.WORDS(512), .BITS(32)) u_bank3 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_en   (read_test_en),
     .wr_en     (write_bank[3]),
     .wr_addr   (write_address[8:0]),
     .wr_data   (write_data),

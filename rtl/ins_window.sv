@@ -8,6 +8,7 @@ module ins_window
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_en,
   input  logic              r_valid,
   input  logic [15:0]       r_i,
   input  logic [15:0]       r_q,
@@ -60,6 +61,8 @@ module ins_window
   logic        flush_last;
 
   // taper
+  logic        store_clk;
+  logic        store_enable;
   logic [31:0] store [STORE];
   logic [4:0]  slot;
   logic        tapered;
@@ -220,7 +223,18 @@ module ins_window
   assign y_q = win_tick ? r_q : '0;
 
   // prefix store
-  always_ff @(posedge clk or negedge rst_n) begin
+  // open during reset, so the store takes its reset even without a falling
+  // reset edge
+  assign store_enable = tag_pre || !rst_n;
+
+  ins_clock_gate u_store_gate (
+    .clk     (clk),
+    .enable  (store_enable),
+    .test_en (test_en),
+    .gclk    (store_clk)
+  );
+
+  always_ff @(posedge store_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < STORE; k++) begin
         store[k] <= '0;
