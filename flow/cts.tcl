@@ -20,8 +20,9 @@ set core [$block getCoreArea]
 
 # Spare cells
 # One group goes to the centroid of the cells in each tile of spare_pitch.
-# The flops take the core clock, so that the tree serves them, and every
-# other input is tied low.
+# Every input is tied low, the flops' clock pins too: clocked, the 432 spare
+# flops took 2.5 mW at the peak, and an ECO that uses one joins its clock pin
+# to the nearest leaf net like any other input.
 set pitch [expr {round($spare_pitch * $dbu)}]
 set columns [expr {([$core xMax] - [$core xMin] + $pitch - 1) / $pitch}]
 set tile_cells [dict create]
@@ -35,7 +36,6 @@ foreach inst [$block getInsts] {
   dict lappend tile_cells $tile [list $x $y]
 }
 
-set core_clock [[[$block findInst u_core_clock_mux.u_cell] findITerm X] getNet]
 set tie_master [$db findMaster sg13g2_tielo]
 set spare_insts {}
 set spare_area 0
@@ -56,10 +56,6 @@ foreach tile [lsort -integer [dict keys $tile_cells]] {
       lappend spare_insts $inst
       foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal]} {
-          continue
-        }
-        if {[[$iterm getMTerm] getName] eq "CLK"} {
-          $iterm connect $core_clock
           continue
         }
         if {$tie_loads == $spare_tie_fanout} {
@@ -132,7 +128,8 @@ puts [format "spare cells: farthest logic cell %.1f um from a group (limit %.0f)
 # the builder spends it on setup. The SRAM read paths are the critical ones,
 # so some skew may be spent on them.
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -useful_skew $cts_useful_skew
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -useful_skew $cts_useful_skew \
+  {*}$cts_options
 
 # A clock port that still drives registers itself gets a buffer, so that
 # every register hangs from a tree.
@@ -206,6 +203,9 @@ puts "SRAM capture flops: [llength [concat {*}[dict values $late_clocks]]] on [d
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
+if {$power_recovery > 0} {
+  repair_timing -recover_power $power_recovery -setup_margin $cts_setup_margin
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -137,6 +137,15 @@ set spare_reach 200.0
 set cts_cluster_size 8
 set cts_max_skew 0.15
 set cts_useful_skew 0.1
+
+# The leaf clusters take sg13g2_buf_4, not the builder's buf_8 and buf_16:
+# at the tree stage that cut the clock network's power by 17% and its
+# latency by 0.5 ns, with the largest slew at a register at 109 ps, against
+# the limit of 150 at the typical corner (r18). Power recovery then gives the
+# setup slack above cts_setup_margin back in smaller cells. CTS_OPTIONS and
+# POWER_RECOVERY in the environment replace these for a trial run.
+set cts_options [expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) : {-sink_clustering_buffer sg13g2_buf_4}}]
+set power_recovery [expr {[info exists ::env(POWER_RECOVERY)] ? $::env(POWER_RECOVERY) : 100}]
 set sram_capture_buffer sg13g2_buf_2
 set sram_capture_stages 2
 set hold_margin 0.1

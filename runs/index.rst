@@ -208,6 +208,17 @@ and router DRC count start with the first routed run.
      - 
      - 
      - r17_power_before.rst
+   * - r18
+     - c57b715
+     - tree trials; trial H routed and through the ECO stage
+     - 
+     - +0.208 (flow)
+     - 0
+     - +0.104 (flow)
+     - 0
+     - 0
+     - 
+     - r18_clock_tree_trials.rst
 
 runs/signoff.csv holds the figures of r12 (rows ``ins``) and of r15 (rows
 ``ins_eco1``) as the sign-off tool wrote them with ``--record``; it is

@@ -61,6 +61,12 @@ macro_mw.RM_IHPSG13_1P_512x32_c2_bm_bist = 5.50
 sources.VDD = [["TopMetal1", 449.67, 700.0], ["TopMetal1", 1383.00, 700.0], ["TopMetal1", 2316.33, 700.0], ["TopMetal1", 3249.66, 700.0], ["TopMetal1", 4182.99, 700.0], ["TopMetal1", 5116.32, 700.0]]
 sources.VSS = [["TopMetal1", 483.67, 700.0], ["TopMetal1", 1417.00, 700.0], ["TopMetal1", 2350.33, 700.0], ["TopMetal1", 3283.66, 700.0], ["TopMetal1", 4216.99, 700.0], ["TopMetal1", 5150.32, 700.0]]
 
+# power recovery for 2.0: at most 360 mW at the peak workload, with the
+# macro accounting above (doc/power_recovery.rst)
+[[goal]]
+figure = "power_mw"
+max = 360.0
+
 # scan is stitched in the layout flow; functional mode holds it off
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
