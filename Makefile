@@ -11,8 +11,10 @@
 #   make ci           everything that continuous integration runs
 #   make gds          clock trees, routing, ECO stage, merged and filled GDS
 #   make signoff-layout  the sign-off tool's layout and timing checks, routed
+#   make power-typical  the sign-off tool's power check at the typical workload
 #   make views        hand-off views of the final layout (tools/flow.mk)
 #   make views-update copy the LEF and Liberty views into views/
+#   make lef-compare  the final LEF's size, pins and obstructions against release 1.1's
 #   make drc-extra    the kit's extra DRC rules on the final GDS, by rule
 #   make edge-clearance  distance from the outline to each layer's shapes, GDS
 #   make liberty-compare  worst slacks with the kit's and the platform's Liberty
@@ -42,7 +44,7 @@ include tools/flow.mk
 .PHONY: picture views-update edge-clearance drc-extra help vectors vectors-check model-test signoff-bench signoff-ci signoff-layout gate-checks-final mutants early floorplan-check final-check ci signoff
 
 help:
-	@sed -n '3,24p' Makefile
+	@sed -n '3,26p' Makefile
 
 vectors:
 	$(PYTHON) model/gen_cases.py
@@ -68,6 +70,27 @@ signoff-ci:
 
 signoff-layout: $(BUILD_DIR)/6_final.def
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only $(LAYOUT_CHECKS) --out build/signoff/layout
+
+# Power at the typical workload (the bench's typical case: trackers locked, no
+# impulses), where the macros count by their simulated accesses. Another
+# release is named by TYPICAL_LAYOUT (the final layout without its suffix),
+# TYPICAL_SYNTH and TYPICAL_RTL, with TYPICAL_DIR and TYPICAL_OUT apart from
+# the build's. The target names no layout file as a prerequisite, so that it
+# never starts the layout flow.
+TYPICAL_DIR ?= build/typical
+TYPICAL_OUT ?= build/signoff/typical
+TYPICAL_RTL ?=
+TYPICAL_LAYOUT ?=
+TYPICAL_SYNTH ?=
+.PHONY: power-typical-config power-typical
+
+power-typical-config:
+	$(PYTHON) scripts/typical_config.py --out $(TYPICAL_DIR) $(if $(TYPICAL_RTL),--rtl $(TYPICAL_RTL)) \
+	  $(if $(TYPICAL_LAYOUT),--layout $(TYPICAL_LAYOUT)) $(if $(TYPICAL_SYNTH),--synth $(TYPICAL_SYNTH))
+	$(SIGNOFF) validate $(TYPICAL_DIR)/ins_typical.toml
+
+power-typical: power-typical-config
+	$(SIGNOFF) run $(TYPICAL_DIR)/ins_typical.toml -j 4 --only power --out $(TYPICAL_OUT)
 
 gate-checks-final: $(BUILD_DIR)/6_final.def
 	$(MAKE) gate-checks NETLIST=$(BUILD_DIR)/6_final.v
@@ -112,6 +135,17 @@ views-update: views
 signoff: $(BUILD_DIR)/6_final.gds views
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) floorplan-check final-check gate-checks-final clock-report
+
+# The outside of the final layout against release 1.1's LEF, which the pin
+# table came from: size, pins and obstructions shape for shape, with the
+# pins' antenna figures counted apart
+LEF_REFERENCE_COMMIT ?= fc069ce
+LEF_REFERENCE_PATH ?= views/eco1/ins.lef
+.PHONY: lef-compare
+lef-compare: $(BUILD_DIR)/views/ins.lef
+	mkdir -p build/lef-compare
+	git show $(LEF_REFERENCE_COMMIT):$(LEF_REFERENCE_PATH) > build/lef-compare/reference.lef
+	$(PYTHON) scripts/lef_compare.py build/lef-compare/reference.lef $(BUILD_DIR)/views/ins.lef
 
 # A metal-only ECO on the final layout (eco/README.rst): its cells, supply and
 # signal wiring against the final DEF, and its GDS layer by layer, with the

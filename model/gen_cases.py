@@ -176,6 +176,27 @@ def workload(trackers):
     return stim
 
 
+def typical(trackers):
+    """Typical workload: a full-rate stream with the trackers locked on two
+    carriers and no bursts, four frames between the two marks."""
+    source = Source(909, order=16)
+    for position in spread_bins(min(trackers, 2), low=420, high=1380):
+        source.add_carrier(position, 800.0)
+    stim = Stim()
+    stim.start([(m.CP_LEN, 256), (m.TAPER, 2), (m.PERS_LIMIT, 1)]
+               + floor_init(source.energy()))
+
+    for _ in range(6):
+        stim.send(source.symbol(256))
+    stim.mark(1)
+    for _ in range(4):
+        stim.send(source.symbol(256))
+    stim.mark(2)
+    stim.stop(COUNTERS)
+    stim.simple(m.END)
+    return stim
+
+
 def acquire(trackers):
     """Allocation: one tracker for a carrier between two bins, a refused
     carrier that takes a freed tracker, and flag changes at bins 0 and 2047
@@ -439,6 +460,7 @@ RUNS = {
     "flush": flush,
     "reset_traffic": reset_traffic,
     "bist": bist,
+    "typical": typical,
 }
 
 
