@@ -12,7 +12,7 @@ OPENROAD := openroad -threads 4 -no_splash -exit
 
 SYN_INPUTS := tools/syn.tcl $(RTL_FILES) $(SDC_FILES)
 FLOORPLAN_INPUTS := $(BUILD_DIR)/1_synth.v $(SDC_FILES) flow/settings.tcl flow/load.tcl flow/rc.tcl \
-  flow/tracks.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl flow/run.sh
+  flow/tracks.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pin_table.tcl flow/pdn.tcl flow/scan.tcl flow/run.sh
 PLACE_INPUTS := $(BUILD_DIR)/2_floorplan.def $(SDC_FILES) flow/settings.tcl flow/rc.tcl flow/place.tcl flow/scan_stitch.tcl \
   scripts/check_floorplan.py
 IR_INPUTS := $(BUILD_DIR)/3_place.def flow/settings.tcl flow/ir.tcl flow/ir_summary.py
