@@ -136,16 +136,13 @@ signoff: $(BUILD_DIR)/6_final.gds views
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) floorplan-check final-check gate-checks-final clock-report
 
-# The outside of the final layout against release 1.1's LEF, which the pin
-# table came from: size, pins and obstructions shape for shape, with the
-# pins' antenna figures counted apart
-LEF_REFERENCE_COMMIT ?= fc069ce
-LEF_REFERENCE_PATH ?= views/eco1/ins.lef
+# The outside of the final layout against release 1.1's LEF (a copy of the
+# view handed off at fc069ce), which the pin table came from: size, pins and
+# obstructions shape for shape, with the pins' antenna figures counted apart
+LEF_REFERENCE ?= views/release_1.1/ins.lef
 .PHONY: lef-compare
 lef-compare: $(BUILD_DIR)/views/ins.lef
-	mkdir -p build/lef-compare
-	git show $(LEF_REFERENCE_COMMIT):$(LEF_REFERENCE_PATH) > build/lef-compare/reference.lef
-	$(PYTHON) scripts/lef_compare.py build/lef-compare/reference.lef $(BUILD_DIR)/views/ins.lef
+	$(PYTHON) scripts/lef_compare.py $(LEF_REFERENCE) $(BUILD_DIR)/views/ins.lef
 
 # A metal-only ECO on the final layout (eco/README.rst): its cells, supply and
 # signal wiring against the final DEF, and its GDS layer by layer, with the

@@ -2,16 +2,17 @@
 # Continuous integration steps; each is a make target.
 # Two chains run side by side: the sign-off tool's RTL checks and the model
 # tests, and the layout with the checks that read it. Inside the layout chain,
-# steps that need only the placement run beside the routing, and the netlist
-# checks beside the sign-off tool's layout checks. A step that
+# steps that need only the placement run beside the routing, and the sign-off
+# tool's layout checks start as soon as the routed layout is there, beside
+# the rest: their router check sets CI's time. A step that
 # fails is counted, and later steps that need its output still run where
 # they can. The thread counts keep the machine's 15 cores at most full. The last line gives
 # the totals, and build/ci/times.txt the time of each step.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-steps=(model-test vectors-check signoff-ci place floorplan-check early eco final-check signoff-layout equiv-final
-  gate-checks-final)
+steps=(model-test vectors-check signoff-ci gate-enable-checks gate-enable-mutants place floorplan-check early eco
+  final-check lef-compare signoff-layout equiv-final gate-checks-final)
 rm -rf build/ci
 mkdir -p build/ci
 
@@ -33,6 +34,8 @@ rtl_chain() {
   step signoff-ci SIGNOFF_JOBS=4
   step model-test
   step vectors-check
+  step gate-enable-checks
+  step gate-enable-mutants
 }
 
 layout_chain() {
@@ -40,9 +43,9 @@ layout_chain() {
   step floorplan-check
   step early SIGNOFF_JOBS=3 &
   step eco
-  wait
   step signoff-layout SIGNOFF_JOBS=8 &
   step final-check
+  step lef-compare
   step equiv-final
   step gate-checks-final
   wait
