@@ -59,9 +59,16 @@ foreach clock [all_clocks] {
 # of each clock's rising edge. Clock gates are tree pins, not sinks.
 set sinks [dict create]
 set unclocked {}
+set spares 0
 foreach pin [all_registers -clock_pins] {
   set cell [get_property $pin instance]
   if {[get_property $cell is_clock_gate]} continue
+
+  # spare flops have their clock pins tied low until an ECO uses them
+  if {[string match spare_* [get_full_name $cell]]} {
+    incr spares
+    continue
+  }
   set kind [expr {[get_property $cell is_memory] ? "macros" : "registers"}]
   with_output_to_variable text [list report_arrival -digits 4 $pin]
   set reached 0
@@ -114,6 +121,7 @@ foreach net [dict keys $tree_nets] {
   }
 }
 
+puts "clock_report: $spares spare flops left out"
 set out [open $report_dir/clocks_${mode}_$corner.txt w]
 puts $out [join [list corner $corner $cell_corner] \t]
 puts $out [join [list mode $mode $sdc_dir/$mode.sdc] \t]

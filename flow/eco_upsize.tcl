@@ -17,17 +17,30 @@ foreach endpoint $eco_upsize_endpoints {
     error "eco_upsize: no path to $endpoint"
   }
   set resized 0
+  set buffered 0
   foreach path_pin [[$path_end path] pins] {
     if {[get_property $path_pin direction] ne "output" || [get_property $path_pin is_port]} {
       continue
     }
     set cell [get_cells -of_objects $path_pin]
     set master [get_property $cell ref_name]
+    set net [get_nets -of_objects $path_pin]
     if {[dict exists $larger $master]} {
       replace_cell $cell [dict get $larger $master]
       incr resized
-      lappend eco_nets [get_full_name [get_nets -of_objects $path_pin]]
+      lappend eco_nets [get_full_name $net]
+    } elseif {[get_property $path_pin slew_max] > $eco_buffer_slew} {
+      # no larger size: a buffer after the gate drives the long wire
+      set buffer [insert_buffer -net [get_full_name $net] -buffer_cell $eco_buffer_cell -buffer_name eco_buffer \
+        -net_name eco_buffer]
+      incr buffered
+      lappend eco_nets [get_full_name $net]
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+          lappend eco_nets [[$iterm getNet] getName]
+        }
+      }
     }
   }
-  puts "eco_upsize: $endpoint, $resized gates resized"
+  puts "eco_upsize: $endpoint, $resized gates resized, $buffered nets buffered"
 }

@@ -192,7 +192,15 @@ set eco_moves {_215210_ {1.92 0}}
 
 # Endpoints whose worst paths get larger gates in the routing stage's repair,
 # where the filler pass that follows can still put decap beside them
-set eco_upsize_endpoints {u_symbuf.u_bank0.g_512x32.u_macro/B_MEN out_i[12]}
+set eco_upsize_endpoints {u_symbuf.u_bank0.g_512x32.u_macro/B_MEN out_i[12]
+  u_symbuf.u_bank1.u_collar.bist_fail$_DFFE_PN0P_/D}
+# A gate on such a path that has no larger size (nand4, o21ai and a22oi come
+# in one size) gets a buffer after it where its output's slew is over
+# eco_buffer_slew. The memory test's compare in the symbol buffer's bank 1
+# drove two 300 um wires from single-size gates, which sign-off read at
+# +0.096 ns and the kit's Liberty at -0.043 ns (r19).
+set eco_buffer_slew 0.8
+set eco_buffer_cell sg13g2_buf_4
 
 # Local overrides for trial runs
 if {[info exists ::env(FLOW_SETTINGS)]} {

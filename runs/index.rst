@@ -220,6 +220,6 @@ and router DRC count start with the first routed run.
      - 
      - r18_clock_tree_trials.rst
 
-runs/signoff.csv holds the figures of r12 (rows ``ins``) and of r15 (rows
-``ins_eco1``) as the sign-off tool wrote them with ``--record``; it is
-generated and is renewed the same way.
+runs/signoff.csv holds the figures of r19, the record run of release 2.0's
+layout, as the sign-off tool wrote them with ``--record``; it is generated
+and is renewed the same way. Release 1.1's rows (r15) stay at fc069ce.
