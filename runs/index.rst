@@ -219,6 +219,17 @@ and router DRC count start with the first routed run.
      - 0
      - 
      - r18_clock_tree_trials.rst
+   * - r19
+     - 1d4c79d
+     - record run of 2.0, SIGNOFF PASS; setup fixed at 268abe6
+     - 158,901
+     - +0.096 (+0.218 at 268abe6)
+     - 0
+     - +0.110
+     - 0
+     - 0
+     - 2.47 cells, 7.84 die
+     - r19_power_after.rst
 
 runs/signoff.csv holds the figures of r19, the record run of release 2.0's
 layout, as the sign-off tool wrote them with ``--record``; it is generated
