@@ -31,8 +31,8 @@ CLASS_COLOURS = [colour for _, _, colour in UNITS] + ["#bcbd22", "#dcdcdc"]
 UNIT_OF_PREFIX = {prefix: index for index, (prefix, _, _) in enumerate(UNITS)}
 
 # Instance names without a unit prefix
-INFRASTRUCTURE = re.compile(r"FILL_\d+_\d+|ANTENNA_\d+|clkbuf_\S+|sram_capture\d+|spare_\S+")
-REPAIR_BUFFER = re.compile(r"(rebuffer|hold|fanout|load_slew|max_cap|input|output)\d+(_\d+)?")
+INFRASTRUCTURE = re.compile(r"FILL_\d+_\d+|FILL_relaid_\d+|ANTENNA_\d+|clkbuf_\S+|sram_capture\d+|spare_\S+")
+REPAIR_BUFFER = re.compile(r"(rebuffer|hold|fanout|load_slew|max_cap|input|output|eco_buffer)\d+(_\d+)?")
 UNNAMED_LOGIC = re.compile(r"_\d+_|remap\d+")
 
 # Clock, reset and scan pins and the larger nets join cells across units, so the
