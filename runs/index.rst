@@ -230,6 +230,17 @@ and router DRC count start with the first routed run.
      - 0
      - 2.47 cells, 7.84 die
      - r19_power_after.rst
+   * - r20
+     - 268abe6
+     - release 2.0 from a clean clone, SIGNOFF PASS
+     - 158,898
+     - +0.218
+     - 0
+     - +0.110
+     - 0
+     - 0
+     - 2.47 cells, 7.84 die
+     - r20_release.rst
 
 runs/signoff.csv holds the figures of r19, the record run of release 2.0's
 layout, as the sign-off tool wrote them with ``--record``; it is generated
