@@ -10,25 +10,127 @@ flat hard block on IHP SG13G2, 5600 x 1400 um, with 19 SRAM macros inside.
 
 These notes give what the chip around the block must provide and what the
 hand-off views hold. The ports and registers are in the interface
-specification. The signed-off layout of release 1.0 is that of run r12
-(rebuilt from synthesis by the committed flow), and the views below were
-written from it by ``make views``. Release 1.1 is release 1.0 with ECO 1,
-which changes metal and vias only, and its views come from the ECO's layout
-by ``make eco1-views``.
+specification. The current hand-off is release 2.0. Its layout is built
+from synthesis by the committed flow, the views below were written from it
+by ``make views``, and it was signed off in the release run r20. A
+figure that comes from an earlier layout names its run.
+
+Release 2.0
+===========
+
+Release 2.0 has the function of release 1.1 and draws less power. It adds
+27 clock gates on rarely loaded register banks and 19 read flags that open
+the gates of the macro read registers, builds the clock trees on smaller
+leaf buffers, ties the clock pins of the spare flip-flops low and downsizes
+cells that have slack. The netlist and the layout are new, but every signal
+pin was placed where release 1.1's LEF has it. The function, ports, pins,
+outline, supply straps and registers are those of 1.1.
+
+The chip sees these changes:
+
+* The timing models have new figures throughout, because every path
+  between a port and a register was placed and routed again. The first
+  table gives the range of change of each kind of table against 1.1's
+  models. The port budgets are unchanged and still met, since sign-off
+  timed every port against them on the 2.0 layout in every mode and corner,
+  and its slack, constrained and corners checks passed (r20).
+* The LEF differs from 1.1's only in the antenna figures of the pins, on
+  153 of the 157 pins that carry them. Its size, pins and obstructions are
+  1.1's (``make lef-compare``). The chip's antenna check must read the new
+  LEF.
+* The power at the peak workload falls by 29.8 mW, and the static drop
+  with it.
+* The clock insertion delays grow, by up to 0.64 ns at the slow corner
+  (``tck_ring``), so the chip's own trees must be balanced again against
+  the new models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tables in the timing models
+     - change, slow corner (ns)
+     - change, fast corner (ns)
+     - largest at the slow corner
+   * - clock to output
+     - -1.74 to +1.67
+     - -0.57 to +0.95
+     - ``out_q[0]``
+   * - output transition
+     - -0.81 to +1.09
+     - -0.31 to +0.36
+     - ``out_q[2]``
+   * - input setup
+     - -1.20 to +1.10
+     - -0.41 to +0.43
+     - ``ring_in_data[12]``
+   * - input hold
+     - -0.44 to +1.21
+     - -0.16 to +0.41
+     - ``ring_in_data[12]``
+   * - clock insertion (clock tree arcs)
+     - 0 to +0.55
+     - 0 to +0.24
+     - ``ring_clk``
+   * - minimum pulse width
+     - -0.04 to +0.25
+     - -0.03 to +0.09
+     - ``tck``
+   * - minimum period
+     - -0.27 to +0.04
+     - -0.08 to +0.10
+     - ``ring_clk``
+
+Each table of 2.0 was read at the input slews and loads of the same table
+in 1.1, by interpolation where its points differ (scripts/view_timing_diff.py
+against the views of 1.1 at fc069ce). An output's tables start
+at the load inside the block, which changed on 75 of the 80 outputs. The
+port capacitances changed as well, on the inputs by -0.12 to +0.23 pF at
+the slow corner, and 24 outputs that
+allowed a load of 0.6 or 1.2 pF now allow 0.3 pF, the least that any output
+allowed in 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 2.0
+   * - power at the peak workload (typical corner)
+     - 382.3 mW
+     - 352.5 mW
+   * - static drop at the peak, VDD and VSS
+     - 0.555% and 0.622%
+     - 0.543% and 0.561%
+   * - ``clk`` insertion, slow corner
+     - 2.299 to 2.847 ns
+     - 2.434 to 2.992 ns
+   * - ``ring_clk`` insertion, slow corner
+     - 1.111 to 1.149 ns
+     - 1.507 to 1.563 ns
+   * - ``tck`` insertion, slow corner
+     - 3.121 to 3.240 ns
+     - 3.383 to 3.544 ns
+   * - ``tck_core`` insertion, slow corner (scan mode)
+     - 3.064 to 3.621 ns
+     - 3.390 to 3.959 ns
+   * - ``tck_ring`` insertion, slow corner (scan mode)
+     - 3.143 to 3.209 ns
+     - 3.735 to 3.848 ns
+
+The figures of 1.1 are those of run r16 for power and drop, and those of the
+r12 clock trees, which ECO 1 left as they were. The figures of 2.0 come from
+r20. Insertion runs from the clock pin to the earliest and the latest
+register (see "Clocks").
 
 Release 1.1
 ===========
 
-In release 1.1, ``out_erasure`` is 1 for every bin whose ``out_ingress`` is
-1, in addition to the bins of a hit frame, an erased frame or a deviation,
-so the demapper can weigh a bin by ``out_erasure`` alone. Release 1.0 leaves
-a flagged bin's ``out_erasure`` to those three rules, and a demapper behind
-it must OR the two ports itself. Both ports stay registered and keep their
-timing budget. Nothing else changes at the ports, pins, outline, supply
-straps or registers. The LEF of 1.1 equals 1.0's, and no value in its
-timing models differs from 1.0's by more than 1.3 ps (slow corner; 0.4 ps
-at the fast corner), because the ECO changes no path between a port and a
-register.
+Release 1.1 is release 1.0 (run r12) with ECO 1, which changes metal and
+vias only. In 1.1 ``out_erasure`` is 1 for every bin whose ``out_ingress``
+is 1, in addition to the bins of a hit frame, an erased frame or a
+deviation, so the demapper can weigh a bin by ``out_erasure`` alone. Behind
+release 1.0 a demapper must OR the two ports itself. Nothing else changed
+at the block's outside.
 
 Placement and pins
 ==================
@@ -39,8 +141,8 @@ pins sit on the west edge.
 Every signal pin is a 0.2 x 0.72 um shape on the outline, on Metal4 on the
 north and south edges and on Metal3 on the west edge. The bits of a bus are
 not in order along the edge, so the table gives the span that each group
-takes. The position of every pin is in the LEF (``make views``, r12 layout),
-which is committed as views/ins.lef.
+takes. The position of every pin is in the LEF, which is committed as
+views/ins.lef. Every release has its pins in the same places.
 
 .. list-table::
    :header-rows: 1
@@ -92,14 +194,14 @@ leave out").
 Keep-out
 ========
 
-The block's fill reaches its outline. In the release GDS (r12 layout,
-measured by ``make edge-clearance`` in r14) the fill of Activ, GatPoly,
-Metal1 to Metal5 and TopMetal2 touches the outline on the south edge, and
-on the west edge for every layer but GatPoly (4.5 um), and comes within 1
-to 6 um of it on the north and east edges. Inside the outline the block's
-signal wires on Metal2 to Metal5 also come within 0.32 um of it (the wires
-into the pins reach it), and its easternmost TopMetal1 strap within
-1.85 um. The widest clearance that the
+The block's fill reaches its outline. In the GDS of release 1.0 (r12
+layout, measured by ``make edge-clearance`` in r14 and not measured again
+on 2.0) the fill of Activ, GatPoly, Metal1 to Metal5 and TopMetal2 touches
+the outline on the south edge, and on the west edge for every layer but
+GatPoly (4.5 um), and comes within 1 to 6 um of it on the north and east
+edges. Inside the outline the block's signal wires on Metal2 to Metal5 also
+come within 0.32 um of it (the wires into the pins reach it), and its
+easternmost TopMetal1 strap within 1.85 um. The widest clearance that the
 block's own fill keeps from other shapes is 3 um (TopMetal2). The chip
 therefore leaves a ring 3 um wide around the outline free of its cells,
 wires and fill on every layer. Only the wires into the signal pins cross it,
@@ -141,24 +243,24 @@ top of it.
      - value
      - source
    * - power at the peak workload (typical corner)
-     - 382.3 mW, of which 194.5 mW in the macros
-     - sign-off power check, run r12
+     - 352.5 mW, of which 194.5 mW in the macros
+     - sign-off power check, run r20
    * - current at the peak, per tap and rail
-     - 53 mA (319 mA in all)
-     - r12 power at 1.2 V over six taps
+     - 49 mA (294 mA in all)
+     - r20 power at 1.2 V over six taps
    * - static drop at the peak, with the six taps
-     - 0.555% on VDD, 0.622% on VSS (limit 1.6%)
-     - sign-off ir check, run r12
+     - 0.543% on VDD, 0.561% on VSS (limit 1.6%)
+     - sign-off ir check, run r20
 
 The peak workload is a full-rate stream with every tracker locked, an
 impulse in every symbol and every macro accessed in every cycle. The macros'
 part is an upper bound (the notes on power and supply drop give how it was
 added).
 
-Leakage comes from ``make leakage`` on the r12 layout, rebuilt by the
-committed flow, with the same Liberty as sign-off and no activity. The decap
-cells (137,472 of sg13g2_decap_8 and 24,329 of sg13g2_decap_4) are listed
-apart because at the fast corner they
+Leakage comes from ``make leakage`` on the r12 layout of release 1.0, with
+the same Liberty as sign-off and no activity, and was not measured again on
+2.0. The decap cells (137,472 of sg13g2_decap_8 and 24,329 of
+sg13g2_decap_4 in r12) are listed apart because at the fast corner they
 leak more than all the logic.
 
 .. list-table::
@@ -213,7 +315,48 @@ then reaches those trees after the TAP's own branch (``tck_core`` and
 The block's port budgets count from the mean arrival of each clock at its
 registers. The timing models carry the insertion delays as clock tree arcs
 of each clock pin, so the chip's tree builder can balance its own registers
-against them. The insertion delays and skews of the r12 layout follow.
+against them. The table gives the insertion delays and skews of the 2.0
+layout from the clock tree report of r20, from the earliest to the latest
+register and with the skew in parentheses. ``clk`` and ``ring_clk`` are
+the same in ``func`` and ``bist`` mode, and ``tck`` in every mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - registers
+     - slow (ns)
+     - typical (ns)
+     - fast (ns)
+   * - ``clk``
+     - 17,703 and 30 SRAM clock pins
+     - 2.434 to 2.992 (0.558)
+     - 1.544 to 1.912 (0.368)
+     - 1.028 to 1.304 (0.276)
+   * - ``ring_clk``
+     - 166
+     - 1.507 to 1.563 (0.056)
+     - 0.941 to 0.989 (0.048)
+     - 0.620 to 0.665 (0.045)
+   * - ``tck``
+     - 104
+     - 3.383 to 3.544 (0.161)
+     - 2.163 to 2.282 (0.119)
+     - 1.466 to 1.579 (0.113)
+   * - ``tck_core`` (``shift``)
+     - 17,703 and 30 SRAM clock pins
+     - 3.390 to 3.959 (0.569)
+     - 2.162 to 2.539 (0.377)
+     - 1.453 to 1.737 (0.284)
+   * - ``tck_ring`` (``shift``)
+     - 166
+     - 3.735 to 3.848 (0.113)
+     - 2.391 to 2.485 (0.094)
+     - 1.633 to 1.718 (0.086)
+
+The full table that follows, with every mode and the slews, is that of the
+2.0 layout, written by ``make clock-report`` in r20. The report leaves out
+the 364 spare flip-flops, whose clock pins are tied low.
 
 .. include:: clock_tree.rst
 
@@ -272,7 +415,7 @@ Scan
 ----
 
 The block has full scan with 16 chains, stitched by location after the first
-placement. In the final netlist (r12) they hold 17,851 scan flops. The TAP's
+placement. In the final netlist of 2.0 they hold 17,869 scan flops. The TAP's
 own flops, the retiming flops and the spare flops are not on a chain.
 
 .. list-table::
@@ -283,10 +426,9 @@ own flops, the retiming flops and the spare flops are not on a chain.
    * - chains
      - 16, from ``scan_in[i]`` to ``scan_out[i]``
    * - flops on a chain
-     - 1,116 on chains 1, 2, 4, 5, 7, 8, 10, 11, 13, 14 and 15, 1,115 on
-       chains 0, 3, 6, 9 and 12
+     - 1,116 on chains 0, 5 and 10, 1,117 on the other 13
    * - shift length, ``scan_in`` to ``scan_out``
-     - flops on the chain + 2 rising edges of ``tck`` (1,118 or 1,117)
+     - flops on the chain + 2 rising edges of ``tck`` (1,118 or 1,119)
    * - input retiming
      - a flop on the TAP's branch of ``tck`` after each ``scan_in``, then a
        lockup latch (sg13g2_dllrq_1) that is open while ``tck`` is low
@@ -297,7 +439,7 @@ own flops, the retiming flops and the spare flops are not on a chain.
 
 The figures come from tracing the chains in the final netlist (the trace of
 ``make scan-check``), and the gate-level shift runs through all 16 chains
-passed on the r12 netlist.
+passed on the 2.0 netlist (r20).
 
 ``scan_mode`` is a static test-mode select. The chip holds it low in every
 functional and memory test use, and high for the whole of a scan test. While
@@ -340,7 +482,8 @@ the chip's TAP, which owns the pin, retimes it to the falling edge.
        out 22 bits. Repeat until done reads 1.
      - Bits leave low bit first: the fail bits of macros 0 to 18, then
        done, running and refused (bits 19, 20 and 21). The test takes
-       about 10,500 ``clk`` cycles (10,513 on the r12 netlist, 81 us).
+       about 10,500 ``clk`` cycles (10,513 on the 2.0 netlist in r20,
+       81 us).
    * - 4
      - Write ``CTRL.enable`` = 1 when traffic is to resume.
      - The core has cleared its memories after the test, as after a reset.
@@ -358,7 +501,8 @@ and ``make views-manifest`` lists each with its size and SHA-256 for the
 release record (it fails on a missing or empty view). Only the LEF and the
 Liberty models are committed, in views/, and the sign-off run checks that
 they equal the ones just built. ``make views-update`` renews them after a
-layout change.
+layout change. Release 1.1's LEF is kept as views/release_1.1/ins.lef, and
+``make lef-compare`` holds the new LEF's size, pins and obstructions to it.
 
 .. list-table::
    :header-rows: 1
@@ -412,7 +556,7 @@ What the views leave out
 
 * The timing models hold only the port arcs and the clock insertion
   delays. Paths inside the block are not in them. They were signed off in
-  r12 with 113 ps of setup and 110 ps of hold margin.
+  r20 with 218 ps of setup and 110 ps of hold margin.
 * The models leave out the exceptions that name an end point, which are the
   bounds and hold exceptions between the three asynchronous clocks. The
   chip must treat ``clk``, ``ring_clk`` and ``tck`` as asynchronous, as the
@@ -420,18 +564,18 @@ What the views leave out
 * ``scan_mode`` has no arc in any model. It must be static.
 * The models and the SDC are timed with the flow platform's standard cell
   Liberty (release 0.1.3), which sign-off reads. The kit's newer release
-  (0.1.4) is slower on some cells. With it and sign-off's extraction, the
-  worst path inside the block has +0.083 ns of setup at the slow corner
-  (+0.113 ns with 0.1.3) and +0.109 ns of hold at the fast corner (r12
-  layout, ``make liberty-compare`` in r14), which no model can show. Logic
-  paths lose more than the SRAM read paths: tracker 1's gradient path goes
-  from +0.416 to +0.123 ns. The chip should be timed with the release that
-  the block was signed off with.
+  (0.1.4) is slower on some cells, which no model can show. On the 2.0
+  layout (``make liberty-compare`` on sign-off's extraction of the same
+  DEF, after r19) the worst path inside the block has +0.069 ns of setup at
+  the slow corner with it (+0.217 ns with 0.1.3) and +0.103 ns of hold at
+  the fast corner (+0.110 ns). Logic paths on long wires lose the most. The
+  chip should be timed with the release that the block was signed off
+  with.
 * The SPEF comes from the layout tool's own extraction, with the cut
   resistances of the technology LEF, not from the extraction that sign-off
-  runs. The worst path inside the block at the slow corner reads +0.114 ns
-  with it (the slow timing model session of ``make views``, r12 layout),
-  against +0.113 ns in sign-off (r12).
+  runs. The worst path inside the block at the slow corner reads +0.201 ns
+  with it (the slow timing model session of ``make views`` in r20), against
+  +0.218 ns in sign-off.
 * The LEF leaves TopMetal2 open, but the GDS has TopMetal2 fill over the
   whole block (8 um squares at a 14 um pitch, 33% of the area, layer 134
   datatype 22). The chip must take that fill out wherever it routes over

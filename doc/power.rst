@@ -67,3 +67,77 @@ on port A and one read on port B.
 
 The added power is 162 mW in all. The workload's own accesses are counted
 a second time, so the figure is an upper bound on the macros' share.
+
+Where the power goes
+====================
+
+Below the macro accounting, the simulated power splits by group as the
+sign-off power check gives it (``make power-breakdown`` splits it further
+by unit and register, r17). Release 1.1 is run r16 and release 2.0 run r20,
+each at the peak workload's window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - release 1.1 (mW)
+     - release 2.0 (mW)
+   * - clock network
+     - 43.90
+     - 33.20
+   * - registers
+     - 106.75
+     - 87.75
+   * - combinational logic
+     - 37.20
+     - 37.08
+   * - macros, simulated accesses
+     - 32.17
+     - 32.18
+   * - simulated in all
+     - 220.02
+     - 190.20
+   * - with every macro accessed each cycle (sign-off ``power_mw``)
+     - 382.31
+     - 352.49
+
+Release 2.0 gains its saving from clock gates on rarely loaded register
+banks, smaller leaf buffers in the clock tree, spare flip-flops with their
+clocks tied off, and power recovery on cells with slack
+(doc/power_recovery.rst). The macros' share is unchanged, since the peak
+counts every macro accessed in every cycle.
+
+Typical workload
+================
+
+The typical workload is a full-rate channel with the trackers locked on two
+carriers and no impulses (the bench case ``typical``, four frames between
+its marks). Its power is the project's own figure, not a sign-off one:
+``make power-typical`` runs the sign-off power check on that window, with the
+macros counted by their simulated accesses and no addition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1, r16's layout (mW)
+     - release 2.0, r19's layout (mW)
+   * - power
+     - 230.05
+     - 200.03
+   * - clock network
+     - 45.46
+     - 34.38
+   * - registers
+     - 110.28
+     - 91.40
+   * - combinational logic
+     - 38.13
+     - 38.06
+   * - macros
+     - 36.19
+     - 36.19
+
+The typical figure lies above the simulated part of the peak, because at
+the peak every frame is hit and a hit frame leaves the statistics and their
+macros idle.

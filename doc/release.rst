@@ -2,6 +2,49 @@
 Releases
 ========
 
+Release 2.0
+===========
+
+Release 2.0 goes to a full-layer respin in place of release 1.1. Its
+function is 1.1's: ECO 1 (``out_erasure`` also 1 for every bin whose
+``out_ingress`` is 1) is written into the RTL, the model and the
+specifications, and the bench and its cases are 1.1's, unchanged. Its power
+at the peak workload falls from 382.3 to 352.49 mW (doc/power_recovery.rst,
+runs r17 to r19): 27 clock gates on register banks that load rarely, each a
+wrapper instance opened by scan enable with its enable from chained flops,
+buf_4 leaf buffers in the clock trees, spare flip-flops with their clocks
+tied low, and power recovery on cells with slack. The proposal was reviewed
+before its RTL (design review record, P1 to P8), and RTL freeze for 2.0 was
+declared at 78cbde1. It was made at commit 268abe6. Its release run, r20
+(runs/r20_release.rst), started from a clean checkout of that commit with an
+empty build folder, alone on the machine: ``make signoff
+SIGNOFF_ARGS=--release`` gave ``SIGNOFF PASS`` with the power goal met, and
+the project's own checks passed.
+
+The chip sees 2.0 as 1.1 with new timing models and power figures. The
+outline, the pins (placed from 1.1's LEF, flow/pin_table.tcl), the supply
+straps and the LEF's obstructions are 1.1's, which ``make lef-compare``
+checks; the LEF differs only in the antenna figures of 153 pins. The timing
+models change by up to 1.7 ns at the slow corner, within the
+specification's port budgets (doc/integration.rst).
+
+The views of 2.0 are in views/ (``make views``, ``make views-update``), and
+the release run's record lists them with their sizes and SHA-256. Release
+1.1's LEF stays as views/release_1.1/ins.lef for the comparison. Releases
+1.0 and 1.1 are rebuilt from fc069ce with ``make signoff
+SIGNOFF_ARGS=--release`` (README).
+
+Known weaknesses of 2.0
+-----------------------
+
+* The scan-mode removal checks of the two reset synchronizers' first stages
+  miss by up to 0.086 ns in the project's own exception report (r19).
+* Power recovery by downsizing gave 0.1 mW at the peak, not 3 (r19).
+* Two new mutant survivors: the held-open read flag (caught by the gate
+  enable checks) and the ring clock mux's scan input (not run through the
+  scan check) (r19).
+* The kit's extra DRC rules were not run on the 2.0 GDS.
+
 Release 1.1
 ===========
 
@@ -46,8 +89,8 @@ names Metal1 among the changed layers, because the DEF writes each Via1 on
 Metal1; the GDS comparison of the release run shows the Metal1 geometry
 unchanged (r16).
 
-The views of 1.1 come from the ECO's layout (``make eco1-views``, committed
-LEF and Liberty in views/eco1/), and the release run's record lists them
+The views of 1.1 came from the ECO's layout (``make eco1-views`` at
+fc069ce, LEF and Liberty in views/eco1/ there), and the release run's record lists them
 with their sizes and SHA-256. The LEF equals 1.0's. The merged GDS of both
 releases is written without time stamps, so a clean rebuild gives the same
 SHA-256.

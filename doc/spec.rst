@@ -535,8 +535,8 @@ Every exception in the constraints is a bound of ``set_max_delay
 paths. The resets have one pair for each port, and the crossings one pair for
 each direction between two clocks. There are no multicycle paths and no clock
 groups. The table gives the endpoints that each pair covers on the layout
-of run r12, rebuilt by the committed flow (``make exceptions-report``), as
-the timer finds them in each mode (``tck`` stands for ``tck``,
+of release 2.0 (``make exceptions-report`` on the layout of run r19), as the
+timer finds them in each mode (``tck`` stands for ``tck``,
 ``tck_core`` and ``tck_ring`` in ``shift`` mode).
 
 .. list-table::
@@ -549,11 +549,11 @@ the timer finds them in each mode (``tck`` stands for ``tck``,
      - endpoints
    * - ``rst_n``
      - 3
-     - 17,746
+     - 17,745
      - 3
      - its two synchronizer flops and the bypass mux input, which
        ``scan_mode`` = 0 deselects. In ``shift`` mode the reset pins of the
-       17,704 core flops, 41 clock gate enables and the ring node's
+       17,703 core flops, 41 clock gate enables and the ring node's
        synchronizer of the core reset state.
    * - ``ring_rst_n``
      - 3
@@ -566,17 +566,17 @@ the timer finds them in each mode (``tck`` stands for ``tck``,
      - 3
      - as ``rst_n``. In ``shift`` mode the reset pins of the TAP.
    * - ``clk``, ``ring_clk``
-     - 57
+     - 56
      - 0
-     - 57
+     - 56
      - 2 synchronizer first stages, the 16 flops that take the held read
-       data, 39 scan data pins
+       data, 38 scan data pins
    * - ``ring_clk``, ``clk``
-     - 251
+     - 250
      - 0
-     - 251
+     - 250
      - 1 synchronizer first stage, the 211 register file flops that take the
-       held address, write data and write bit, 39 scan data pins
+       held address, write data and write bit, 38 scan data pins
    * - ``clk``, ``tck``
      - 40
      - 34
@@ -619,22 +619,24 @@ simulator (tb/ins_rtl_probes.sv), and fails a run in which a synchronizer
 saw no release. A copy of the synchronizer that releases at the first edge
 failed the ``ring_tap`` run with this probe alone.
 
-Over the three modes the timer checks 185,395 endpoints, and 18,761 of them
-are under an exception (374 each in ``func`` and ``bist``, 18,013 in
-``shift``). Summed over each exception's own selection they are 73,204
-by this report and 73,210 in sign-off's record (r12). The 17,746 endpoints of ``rst_n`` in ``shift``
-mode are counted four times there: the port's input delay is given on
-``clk``, so the crossing pair from ``clk`` to ``tck`` selects them too,
-although the port's own pair takes precedence.
+Over the three modes the timer checks 185,659 endpoints, and 18,802 of them
+are under an exception (372 each in ``func`` and ``bist``, 18,058 in
+``shift``). Summed over each exception's own selection they are 73,376, in
+this report and in sign-off's record (r19) alike. The 17,745 endpoints of
+``rst_n`` in ``shift`` mode are counted four times there: the port's input
+delay is given on ``clk``, so the crossing pair from ``clk`` to ``tck``
+selects them too, although the port's own pair takes precedence.
 
 In ``shift`` mode the reset ports reach every flop of their domain on
 ``tck``, and the constraints give them only the bound of half a ``tck``
 period, with no removal check. ``make exceptions-report`` times them as the
 tester drives them: it lifts the bound and the hold cut and gives each port
 the budget of the other ``tck`` inputs (0 to 25 ns after the mean ``tck``
-arrival). Recovery and removal are then met at every corner, and the target
-fails if one is not. The router's antenna diodes on the reset nets end paths
-in the timer but hold nothing, so they are not counted.
+arrival), and fails if recovery or removal is missed at any corner. On the
+2.0 layout recovery is met everywhere, but removal is missed at the first
+stage of the core and ring reset synchronizers at the typical and fast
+corners, so the target fails there. The router's antenna diodes on the reset
+nets end paths in the timer but hold nothing, so they are not counted.
 
 .. list-table::
    :header-rows: 1
@@ -644,21 +646,26 @@ in the timer but hold nothing, so they are not counted.
      - least recovery slack (slow)
      - least removal slack (fast)
    * - ``rst_n``
-     - 17,704
-     - 17.02 ns
-     - 0.029 ns
+     - 17,703
+     - 17.45 ns
+     - -0.052 ns
    * - ``ring_rst_n``
      - 141
-     - 19.56 ns
-     - 0.298 ns
+     - 19.62 ns
+     - -0.086 ns
    * - ``trst_n``
      - 56
-     - 19.15 ns
-     - 0.493 ns
+     - 19.42 ns
+     - 0.653 ns
 
-The least removal slack of ``rst_n`` is at ``u_core_reset_sync.stage[1]``.
-The 42 other endpoints of ``rst_n`` (clock gate enables and the ring node's
-synchronizer input) meet setup and hold with 0.157 ns or more.
+``rst_n`` misses removal only at ``u_core_reset_sync.stage[0]``, by 45 ps
+at the typical and 52 ps at the fast corner, and meets it there with 3 ps
+at the slow corner. ``ring_rst_n`` misses it at one flop at the typical
+corner and two at the fast corner, the worst at
+``u_ring_reset_sync.stage[0]`` (34 ps typical, 86 ps fast, met with 82 ps
+at the slow corner). The 42 other endpoints of ``rst_n`` (clock
+gate enables and the ring node's synchronizer input) meet setup and hold
+with 0.468 ns or more.
 
 Sizing
 ======
