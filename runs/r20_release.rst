@@ -77,6 +77,68 @@ With the kit's standard cell Liberty on sign-off's parasitics of this
 layout (``make liberty-compare``, run on the identical DEF after r19), setup
 is +0.069 ns and hold +0.103 ns; with the platform's copy +0.217 and +0.110.
 
+Power by unit
+=============
+
+``make power-breakdown`` on this run's activity and extraction, against
+r17 on release 1.1's (the simulated power; clock-tree buffers count in the
+unit of most of their sinks, and synthesized logic without a unit name
+stands apart):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - release 1.1, r17 (mW)
+     - release 2.0, this run (mW)
+   * - u_fft
+     - 84.57
+     - 80.93
+   * - u_stats
+     - 30.01
+     - 26.92
+   * - u_canceller
+     - 23.81
+     - 22.91
+   * - u_window
+     - 10.42
+     - 3.22
+   * - u_symbuf
+     - 8.56
+     - 7.75
+   * - u_alloc
+     - 7.50
+     - 1.14
+   * - u_impulse
+     - 6.88
+     - 2.62
+   * - spares
+     - 3.50
+     - 0.00
+   * - u_output
+     - 2.72
+     - 2.67
+   * - u_regs
+     - 2.14
+     - 2.22
+   * - u_input
+     - 1.72
+     - 1.75
+   * - other units
+     - 0.88
+     - 0.90
+   * - logic without a unit name
+     - 37.32
+     - 37.21
+   * - simulated in all
+     - 220.02
+     - 190.20
+
+The window's prefix store, the allocator's lists and the threshold engine
+lost most of their power to their gates, the FFT and the statistics lost
+part of their clock tree to the buf_4 leaves and their read registers to
+the read gates, and the spare flip-flops no longer draw any.
+
 Memory and time
 ===============
 
@@ -130,6 +192,49 @@ picture in the README (doc/img/ins_units_r20.png) comes from this run's
 DEF; ``make picture`` failed in the run itself, because the picture script
 knew neither the filler pass's new cell names nor the new buffers, and was
 run again after the fix of scripts/unit_picture.py on the same DEF.
+
+CI
+==
+
+``.ci/run`` on a clean clone of adb45b6 (the release commit with the r19
+record), with an empty home folder and nothing else running, passed all 14
+steps in 2,154 s, over the aim of 30 minutes. Step times in seconds, against
+r16:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - r16
+     - this run
+   * - signoff-ci (lock, design, bench, mutants, coverage)
+     - 635
+     - 663
+   * - gate-enable-checks, gate-enable-mutants (new)
+     - 
+     - 23, 87
+   * - place, eco
+     - 49, 191
+     - 44, 158
+   * - early (beside the layout checks now)
+     - 410
+     - 400
+   * - signoff-layout
+     - 1,556
+     - 1,950
+   * - final-check, lef-compare (new), equiv-final, gate-checks-final
+     - 11, -, 33, 11
+     - 11, 5, 38, 12
+   * - total, wall clock
+     - 2,102
+     - 2,154
+
+The layout chain is place, eco and signoff-layout end to end (2,152 s),
+so the sign-off tool's layout checks set CI's time; their router check runs
+its tiles one after another. Starting them without waiting for ``early``
+took away the 240 s of waiting, and the checks themselves took 394 s
+longer beside it. Nothing in the project's own steps would bring CI within
+30 minutes while the router check takes over 25 minutes.
 
 Not run or not checked
 ======================
