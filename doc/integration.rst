@@ -257,11 +257,10 @@ impulse in every symbol and every macro accessed in every cycle. The macros'
 part is an upper bound (the notes on power and supply drop give how it was
 added).
 
-Leakage comes from ``make leakage`` on the r12 layout of release 1.0, with
-the same Liberty as sign-off and no activity, and was not measured again on
-2.0. The decap cells (137,472 of sg13g2_decap_8 and 24,329 of
-sg13g2_decap_4 in r12) are listed apart because at the fast corner they
-leak more than all the logic.
+Leakage comes from ``make leakage`` on the 2.0 layout (the DEF of r20),
+with the same Liberty as sign-off and no activity. The decap cells are
+listed apart, as in release 1.0's notes (r12), because at the fast corner
+they leak more than all the logic.
 
 .. list-table::
    :header-rows: 1
@@ -271,17 +270,17 @@ leak more than all the logic.
      - macros (uW)
      - decap cells (uW)
    * - slow (1.08 V, 125 C)
-     - 201.9
+     - 200.9
      - 32.4
      - 29.5
    * - typical (1.2 V, 25 C)
-     - 155.2
+     - 154.8
      - 5.2
-     - 118.4
+     - 118.2
    * - fast (1.32 V, -40 C)
-     - 523.6
+     - 522.3
      - 13.5
-     - 439.5
+     - 438.7
 
 The kit has no fast corner at high temperature, so none of these three is
 the chip's worst case for standby power.

@@ -121,13 +121,13 @@ macros counted by their simulated accesses and no addition.
 
    * - figure
      - release 1.1, r16's layout (mW)
-     - release 2.0, r19's layout (mW)
+     - release 2.0, r20's layout (mW)
    * - power
      - 230.05
-     - 200.03
+     - 200.04
    * - clock network
      - 45.46
-     - 34.38
+     - 34.39
    * - registers
      - 110.28
      - 91.40

@@ -148,4 +148,5 @@ The record run of 2.0 (r19) drew 352.5 mW at the peak, 29.8 mW under
 release 1.1: the clock network took 10.7 mW less and the registers 19.0 mW
 less, close to the estimates above, while power recovery gave 0.1 mW
 instead of about 3. The release run (r20) gave 352.49 mW. At the typical
-workload the power fell from 230.1 to 200.0 mW (r19).
+workload the power fell from 230.1 to 200.0 mW (r19, and 200.04 mW on the
+release layout in r20).

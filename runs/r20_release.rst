@@ -73,6 +73,12 @@ Figures
      - 1,128 of 58,880
      - 1,103 of 58,749
 
+At the typical workload (``make power-typical`` on this run's DEF and
+netlist, trackers locked and no impulses, macros at their simulated
+accesses) the layout draws 200.04 mW (clock network 34.39, registers 91.40,
+logic 38.06, macros 36.19 mW), against 230.05 mW for release 1.1's layout.
+This is the project's own figure and is not signed off.
+
 With the kit's standard cell Liberty on sign-off's parasitics of this
 layout (``make liberty-compare``, run on the identical DEF after r19), setup
 is +0.069 ns and hold +0.103 ns; with the platform's copy +0.217 and +0.110.
@@ -244,5 +250,3 @@ Not run or not checked
   r19 (scan-mode removal at the reset synchronizers' first stages); the
   buffers added since are on a memory-test path and do not touch those
   paths, but the report was not run again here.
-* The typical-workload power was measured on r19's layout (200.03 mW), not
-  on this one.
