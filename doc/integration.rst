@@ -510,9 +510,8 @@ the chip's TAP, which owns the pin, retimes it to the falling edge.
      - Shift instruction MBIST_STATUS (1001), pass Capture-DR and shift
        out 22 bits. Repeat until done reads 1.
      - Bits leave low bit first: the fail bits of macros 0 to 18, then
-       done, running and refused (bits 19, 20 and 21). The test takes
-       about 10,500 ``clk`` cycles (10,513 on the 2.0 netlist in r20,
-       81 us).
+       done, running and refused (bits 19, 20 and 21). The interface
+       specification ("Memory test") gives the length of the test.
    * - 4
      - Write ``CTRL.enable`` = 1 when traffic is to resume.
      - The core has cleared its memories after the test, as after a reset.

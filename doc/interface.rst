@@ -140,10 +140,13 @@ Sample and bin streams
 ======================
 
 A sample is taken in a cycle with ``in_valid`` high while the block is
-accepting (design specification, input stage). There is no backpressure and
-no sample is refused otherwise. ``out_valid`` marks each bin for one cycle;
-bins leave in natural order 0 to 2047 with no gap inside a frame other than
-those the input stream leaves.
+accepting or in a framing fill (design specification, input stage). There
+is no backpressure and no sample is refused otherwise. ``out_valid`` marks
+each bin for one cycle. Bins leave in natural order 0 to 2047, each with a
+tick of a later frame (design specification, "Output", Latency), so the bin
+stream pauses wherever the input stream pauses. The prefix of a later frame
+can therefore fall inside a frame's bins, as that of frame ``n + 3`` falls
+between bins 2006 and 2007 of frame ``n``.
 
 Register ring
 =============
@@ -180,6 +183,8 @@ inserts a response only into a gap: when nothing is waiting to be forwarded
 and no packet is arriving. Words that arrive while a response is being sent
 are held (up to two) and sent right after it, so packet order through the
 node is kept and no word is lost while the master keeps its two-cycle gaps.
+Packets may also arrive back to back, as the output of another copy of the
+block sends them, and none is lost then either.
 
 A packet that arrives while the node is in reset, or whose first word arrives
 before the node has seen an idle cycle after its reset, is dropped whole.
@@ -187,7 +192,9 @@ before the node has seen an idle cycle after its reset, is dropped whole.
 Accesses
 --------
 
-* One access is in flight at a time. A request for this node that arrives
+* One access is in flight at a time. An access is in flight until its
+  handshake is at rest, and a request sent after the previous response has
+  arrived is accepted. A request for this node that arrives
   while an access is in flight, while the core is in reset, or before the
   core has seen the node's request line low after a ring reset, is answered
   as not accepted. Nothing is written.
@@ -279,7 +286,10 @@ All registers are 16 bits. Fields not listed read 0. Reset values apply after
      - ``LOCK_THR``
      - RW
      - 64
-     - 15:0 lock threshold on ``|A_I| + |A_Q|``
+     - 15:0 lock threshold on ``|A_I| + |A_Q|``. It must lie above the
+       value that data alone leaves in a tracker's bin. In the reference
+       model at ``MU`` 9 that value averages 1/25 of the data's rms at
+       ``in_i`` and exceeds 1/16 of it in one frame in ten.
    * - 0x0A
      - ``RETIRE_SYMS``
      - RW
@@ -371,7 +381,8 @@ All registers are 16 bits. Fields not listed read 0. Reset values apply after
      - RO
      - 0
      - 10:0 bin of tracker ``k``; while the tracker is reserved and not yet
-       active, either its new bin or its old one
+       active, either its new bin or its old one, and while it is neither
+       active nor reserved, its last bin (0 after a reset or a memory test)
 
 Test access port
 ================
@@ -390,7 +401,7 @@ would, and it is 0 in every other state.
      - data register
    * - IDCODE
      - 0001
-     - 32 bits, 0x1C5A0001 (version 0, part 0xC5A0, manufacturer field 0,
+     - 32 bits, 0x1C5A0001 (version 1, part 0xC5A0, manufacturer field 0,
        bit 0 set)
    * - MBIST_START
      - 1000
@@ -410,9 +421,13 @@ Memory test
 
 A start reaches the core through a four-phase handshake. It is accepted when
 the core is disabled, its flush has ended and no test or sweep runs, and is
-otherwise refused (``refused`` set until the next start). A test takes about
-10,300 cycles; ``done`` then stays set with the fail bits until the next
-start or a core reset. ``trst_n`` during a test leaves the test running.
+otherwise refused (``refused`` set until the next start). A test runs for
+10,253 ``clk`` cycles (78.9 us at 130 MHz) and then sets ``done``, which
+stays set with the fail bits until the next accepted start or a core reset.
+An enable written during a test takes effect once the test and its clear
+sweep have ended. ``trst_n`` during a test leaves the test running. A start
+whose handshake ``trst_n`` cuts may or may not run, and a later start is not
+affected.
 
 .. list-table::
    :header-rows: 1

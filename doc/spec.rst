@@ -43,10 +43,11 @@ Input stage and framing (``ins_input``)
 ---------------------------------------
 
 A sample is taken in every cycle in which ``in_valid`` is high and the block is
-*accepting*. The block is accepting when the core is out of reset, the clear
-sweep has ended, ``CTRL.enable`` is 1, and no fill or flush is running.
+*accepting* or in a framing fill. The block is accepting when the core is out
+of reset, the clear sweep has ended, ``CTRL.enable`` is 1, and no fill or
+flush is running.
 ``STATUS.accepting`` shows this state, so it reads 0 during a framing fill.
-After it becomes accepting, the block discards samples until one arrives with
+After an enable or a reset, the block discards samples until one arrives with
 ``in_sym_start`` high; that sample is the first one taken. The canceller sees
 the discarded samples as cycles with no valid sample. ``in_sym_start`` with
 ``in_valid`` low is ignored.
@@ -258,7 +259,10 @@ At the end of the frame::
 
 ``F`` is loaded with ``FLOOR_INIT * 2^12`` when ``CTRL.enable`` rises.
 ``HIT_COUNT`` counts hit frames. Because every frame moves the floor, a load
-step is learnt within a few frames instead of locking the floor. With
+step is learnt instead of locking the floor. The floor rises by at most a
+factor of ``1 + (HIT_THR/16 - 1) / 2^FLOOR_SHIFT`` per frame (1.125 with the
+reset settings), so a load step of +10 dB leaves about 11 frames hit, with
+every bin erased. With
 ``HIT_THR`` > 16, ``FLOOR_MIN`` >= 1 and ``FLOOR_SHIFT`` <= 7, a clipped
 update always raises a floor that sits at its minimum, so the floor recovers
 from a silent channel.
@@ -314,7 +318,7 @@ Allocation request
   and its power is at least that of both neighbours in the same frame (a
   neighbour beyond bin 0 or bin 2047 counts as 0). A carrier that leaks into
   several bins then asks from its strongest bin only. A bin asks again in
-  every frame in which this holds.
+  every frame in which this holds. A hit frame raises no requests.
 
 Tracker allocator (``ins_alloc``)
 ---------------------------------
@@ -373,9 +377,15 @@ For each bin of a real frame that is not flush, the stage drives ``out_i``,
 with ``out_valid`` high. All output ports are registered.
 
 Latency
-  From the last window sample of frame ``n``, the bins of frame ``n`` leave
-  during frame ``n + 2``'s ticks. With a sample in every cycle and no prefix
-  the block gives one bin per cycle.
+  The FFT and the symbol buffer move only on ticks, so each bin waits for the
+  tick that carries it out. Counting ticks from the first tick of frame
+  ``n + 2``, bin ``j`` of frame ``n`` leaves 18 cycles after tick ``j + 41``.
+  A window sample becomes a tick 12 cycles after it is presented at ``in_i``,
+  so a bin leaves 30 cycles after the sample of its tick. Bins 2007 to 2047
+  of frame ``n`` therefore leave during the first 41 ticks of frame ``n + 3``,
+  and when the input stops they wait, with frames ``n + 1`` and ``n + 2``,
+  for more ticks or for the flush of a disable. With a sample in every cycle
+  and no prefix the block gives one bin per cycle.
 
 Reset and initialization
 ========================
