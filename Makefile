@@ -144,30 +144,12 @@ picture: $(BUILD_DIR)/6_final.def
 views-update: views
 	cp $(VIEW_DIR)/ins.lef $(VIEW_LIBS) views/
 
-# Release 2.0 rebuilt and signed off with the project's own checks, then
-# ECO 2 built on its database and signed off as release 2.1
-# The job counts keep a run within about 36 GB: on 5 jobs each the release
-# run r22 peaked at 36.2 GB, in the ECO's part, and on 8 r20 took 41.9 GB
+# The whole sign-off run on the final layout, then the project's own checks.
+# Five jobs keep a run within about 36 GB: on 8, release run r20 took 41.9 GB.
 SIGNOFF_RUN_JOBS ?= 5
 signoff: $(BUILD_DIR)/6_final.gds views
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_ARGS)
-	$(MAKE) floorplan-check final-check routed-check gate-checks-final clock-report exceptions-report-listed
-	$(MAKE) signoff-eco2
-
-# The exceptions report on a layout whose known miss stands in signoff/pending
-# under the project's own key: a listed miss is reported and does not stop
-# the run, any other failure does
-EXCEPTIONS_PENDING ?= release-2.0:exceptions-report
-.PHONY: exceptions-report-listed
-exceptions-report-listed:
-	@$(MAKE) --no-print-directory exceptions-report; status=$$?; \
-	if [ $$status -eq 0 ]; then \
-	  echo "exceptions-report: pass"; \
-	elif grep -q "^$(EXCEPTIONS_PENDING)[: ]" signoff/pending; then \
-	  echo "exceptions-report: fails, listed in signoff/pending ($(BUILD_DIR)/clock_report/exceptions.txt)"; \
-	else \
-	  echo "exceptions-report: FAIL"; exit 1; \
-	fi
+	$(MAKE) floorplan-check final-check routed-check gate-checks-final clock-report exceptions-report
 
 # The outside of the final layout against release 1.1's LEF (a copy of the
 # view handed off at fc069ce), which the pin table came from: size, pins and
@@ -180,7 +162,7 @@ lef-compare: $(BUILD_DIR)/views/ins.lef
 # A metal-only ECO on the final layout (eco/README.rst): its cells, supply and
 # signal wiring against the final DEF, and its GDS layer by layer, with the
 # nets that the ECO's stage names (ECO_NETS) and the layers it may change
-ECO_DIR ?= $(ECO2_DIR)
+ECO_DIR ?= build/eco
 ECO_NETS ?= $(ECO_DIR)/eco_edit.rpt
 ECO_LAYERS ?= Via1,Metal2,Via2,Metal3,Via3,Metal4,Via4,Metal5
 .PHONY: eco-compare
@@ -189,53 +171,3 @@ eco-compare: $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.gds
 	  --out $(ECO_DIR)/def_compare.rpt
 	set -o pipefail; $(PYTHON) scripts/gds_compare.py --changed $(ECO_LAYERS) $(BUILD_DIR)/6_final.gds $(ECO_DIR)/6_final.gds \
 	  | tee $(ECO_DIR)/gds_compare.rpt
-
-# ECO 2 on release 2.0 (eco/README.rst): spare buffers on the reset branches
-# to the synchronizers' first stages, and the shift constraints that time the
-# resets' removal, patched onto a copy of the release's constraints
-.PHONY: eco2 eco2-constraints eco2-compare eco2-checks signoff-eco2 eco2-views-update eco2-views-manifest picture-eco2
-eco2: eco2-views
-
-eco2-constraints: $(ECO2_SDC_DIR)/.applied
-
-$(ECO2_DIR)/.constraints.sha: FORCE
-	$(call checksums,eco/eco2_constraints.patch $(SDC_FILES))
-
-$(ECO2_SDC_DIR)/.applied: $(ECO2_DIR)/.constraints.sha
-	rm -rf $(ECO2_SDC_DIR)
-	mkdir -p $(ECO2_SDC_DIR)
-	cp $(SDC_FILES) $(ECO2_SDC_DIR)/
-	patch -p1 -s -d $(ECO2_DIR) < eco/eco2_constraints.patch
-	touch $@
-
-# only the ECO's nets changed and no cell moved, and its GDS against the
-# release's, layer by layer
-eco2-compare: eco2-gds
-	$(MAKE) --no-print-directory eco-compare ECO_DIR=$(ECO2_DIR) -o $(ECO2_DIR)/6_final.def -o $(ECO2_DIR)/6_final.gds
-
-# the project's own checks on the ECO's layout: spares, decap, routed nets,
-# scan shift, memory test, four-state checks, clock trees and the exceptions
-# report with the resets' removal in shift
-eco2-checks: eco2-compare
-	$(PYTHON) scripts/check_final.py $(ECO2_DIR)/6_final.def
-	$(PYTHON) scripts/check_routed.py $(ECO2_DIR)/6_final.def --router-report $(ECO2_DIR)/eco2_drc.rpt
-	$(MAKE) --no-print-directory gate-checks NETLIST=$(ECO2_DIR)/6_final.v GATE_DIR=build/gate-eco2
-	$(MAKE) --no-print-directory clock-report exceptions-report BUILD_DIR=$(ECO2_DIR) CLOCK_SDC_DIR=$(ECO2_SDC_DIR) \
-	  CLOCK_DOC=$(ECO2_DIR)/clock_tree.rst -o $(ECO2_DIR)/6_final.def
-
-ECO2_SIGNOFF_JOBS ?= 4
-signoff-eco2: eco2-views
-	$(SIGNOFF) run signoff/ins_eco2.toml -j $(ECO2_SIGNOFF_JOBS) $(SIGNOFF_ARGS)
-	$(MAKE) eco2-checks
-
-eco2-views-manifest: eco2-views
-	$(MAKE) --no-print-directory views-manifest BUILD_DIR=$(ECO2_DIR) -o $(ECO2_DIR)/6_final.def -o $(ECO2_DIR)/6_final.gds
-
-eco2-views-update: eco2-views
-	mkdir -p views/eco2
-	cp $(ECO2_DIR)/views/ins.lef $(subst $(BUILD_DIR)/,$(ECO2_DIR)/,$(VIEW_LIBS)) views/eco2/
-
-# the ECO's picture, with the changed nets and the used spares marked
-picture-eco2: eco2-stage
-	$(PYTHON) scripts/unit_picture.py $(ECO2_DIR)/6_final.def doc/img/ins_eco2_$(RUN).png --run $(RUN) \
-	  --eco $(ECO2_DIR)/eco_edit.rpt

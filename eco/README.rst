@@ -8,8 +8,10 @@ can still go in on the spare cells with metal and via changes only. Release
 ``out_ingress`` leaves with ``out_erasure``). From release 2.0 on, ECO 1's
 function is in the RTL, and ECO 1's patch, stage, configuration and
 equivalence hints stay at the release 1.1 commit fc069ce, which rebuilds both
-releases (doc/release.rst). Release 2.1 is ECO 2 on release 2.0, described
-below, and this folder keeps the method for the next one.
+releases (doc/release.rst). Release 2.1 was ECO 2 on release 2.0, described
+below. Release 2.2 is a new full-layer layout that holds ECO 2's constraints
+in constraints/ and needs none of its spares, and this folder keeps the
+method for the next ECO.
 
 ECO 2: the resets' removal in scan shift
 ========================================
@@ -19,30 +21,26 @@ constraints cut their hold side and bound them with ``set_max_delay``, so
 neither the flow nor sign-off timed their removal there. On the 2.0 layout
 the project's exceptions report found the removal of ``rst_n`` and
 ``ring_rst_n`` at the first synchronizer stages short by up to 0.052 and
-0.086 ns at the fast corner. The ports reach those flops through three or
-four buffers, while ``tck`` reaches them through the root mux and the
-domain's own tree, up to 0.3 ns after the TAP's registers that the port
-budgets count from (runs/r21_eco2.rst gives the paths).
+0.086 ns at the fast corner (runs/r21_eco2.rst gives the paths).
 
-ECO 2 changes function in nothing, so the RTL, the bench and the cases stay
-as they are. It has two parts:
+ECO 2 had two parts, which stay in the tree for the record:
 
-* eco2_constraints.patch, applied by ``make eco2-constraints`` to a copy of
-  the release's constraints in build/eco2/constraints. In shift mode the
-  resets take the budget of ``scan_en`` (0 to 50% of the ``tck`` period
-  after its edge) with no bound and no hold cut, so that recovery and
-  removal are timed at every flop they reach. The other modes keep the cut
-  and the bounds. Release 2.0's constraints/ stay frozen, and the next
-  full-layer release takes the patch into constraints/.
-* flow/eco2.tcl with flow/eco2_settings.tcl, run by ``make eco2-stage`` on
-  release 2.0's final database. For each synchronizer it takes the nearest
-  free spares of the listed masters, chains them on the net that feeds the
-  first stage, and moves the listed stages' reset pins to the end of the
-  chain. The spares' other inputs stay on their tie-low cells. Only the
-  changed nets are routed again.
+* eco2_constraints.patch, applied to a copy of release 2.0's constraints. In
+  shift mode the resets take the budget of ``scan_en`` (0 to 50% of the
+  ``tck`` period after its edge) with no bound and no hold cut, so that
+  recovery and removal are timed at every flop they reach. constraints/ has
+  held it since release 2.2, so the flow itself now repairs those paths.
+* flow/eco2.tcl with flow/eco2_settings.tcl, the stage on release 2.0's
+  final database, with its sign-off configuration signoff/ins_eco2.toml and
+  its views in views/eco2/. For each synchronizer it took the nearest free
+  spares of the listed masters, chained them on the net that feeds the
+  first stage, and moved the listed stages' reset pins to the end of the
+  chain.
 
-``make signoff`` builds release 2.0, signs it off, then builds ECO 2 and
-signs it off with signoff/ins_eco2.toml as release 2.1.
+They are outside the build and CI now. They run at the release 2.1 commit
+27f3afd, where ``make signoff SIGNOFF_ARGS=--release`` rebuilds release 2.0,
+signs it off, then builds ECO 2 on its database and signs it off as release
+2.1 (doc/release.rst).
 
 Making an ECO
 =============

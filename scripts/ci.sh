@@ -6,8 +6,7 @@
 # tool's layout checks start as soon as the routed layout is there, beside
 # the rest. They leave out its router check, which the whole sign-off run
 # makes: the router's own violation reports and the routed check stand in.
-# ECO 2 is built on the routed layout and its netlist proved equal to the
-# RTL. A step that fails is counted, and later steps that need its output
+# A step that fails is counted, and later steps that need its output
 # still run where they can. The thread counts keep the machine's 15 cores at
 # most full. The last line gives the totals, and build/ci/times.txt the time
 # of each step.
@@ -15,8 +14,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 steps=(model-test vectors-check signoff-ci gate-enable-checks gate-enable-mutants scan-ring-test scan-ring-mutant place
-  floorplan-check early eco final-check routed-check lef-compare signoff-layout-ci equiv-final gate-checks-final
-  eco2-stage equiv-eco2)
+  floorplan-check early eco final-check routed-check lef-compare signoff-layout-ci equiv-final gate-checks-final)
 rm -rf build/ci
 mkdir -p build/ci
 
@@ -55,8 +53,6 @@ layout_chain() {
   step lef-compare
   step equiv-final
   step gate-checks-final
-  step eco2-stage
-  step equiv-eco2
   wait
 }
 

@@ -143,7 +143,7 @@ reason = "Each scan_out retiming flop on tck samples the last flop of its chain,
 scheme = "other"
 from = ["rst_n", "ring_rst_n", "trst_n"]
 modes = ["shift"]
-reason = "In scan mode the reset synchronizers are bypassed and each reset port drives the flops of its domain directly, all of them on tck. The tester drives the resets like any other input, bounded at half a tck period by the shift constraints."
+reason = "In scan mode the reset synchronizers are bypassed and each reset port drives the flops of its domain directly, all of them on tck. The tester drives the resets like scan_en, from the tck edge to half a period after it, and the shift constraints time them against tck with recovery and removal at every flop."
 
 [[crossing]]
 scheme = "other"
@@ -172,3 +172,11 @@ built = "build/ins/views/ins.lef"
 [[rebuilt]]
 committed = "views/ins_*.lib"
 built = "build/ins/views/ins_*.lib"
+
+# In shift mode the core and TAP resets take the budget of the other tck
+# inputs, from the edge to half a period after it. The ring reset has it
+# already as one of the ring pins.
+[[timing.port]]
+name = ["rst_n", "trst_n"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
