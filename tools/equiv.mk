@@ -12,8 +12,3 @@ equiv-place: $(BUILD_DIR)/3_place.def
 .PHONY: equiv-final
 equiv-final: $(BUILD_DIR)/6_final.def
 	tools/equiv.sh $(BUILD_DIR)/6_final.v $(BUILD_DIR)/synth/stages build/equiv-final
-
-# ECO 2's routed netlist, with the release's synthesis stages as hints
-.PHONY: equiv-eco2
-equiv-eco2: eco2-stage
-	tools/equiv.sh $(ECO2_DIR)/6_final.v $(BUILD_DIR)/synth/stages build/equiv-eco2

@@ -218,30 +218,3 @@ $(COMPARE_DIR)/%.txt: $(BUILD_DIR)/6_final.odb flow/liberty_compare.tcl
 	  COMPARE_LIBERTY=$(word 3,$(subst _, ,$*)) COMPARE_DIR=$(COMPARE_DIR) STAGE_LOG=liberty_compare_$* \
 	  COMPARE_SPEF=$(COMPARE_SPEF_$(word 2,$(subst _, ,$*))) COMPARE_SDC_DIR=$(COMPARE_SDC_DIR) \
 	  BUILD_DIR=$(BUILD_DIR) PNR="$(LAYPNR)" flow/run.sh liberty_compare
-
-# ECO 2 on release 2.0's final database (eco/README.rst): the stage, its GDS
-# and its views, with the shift constraints of the patched copy. Sub-makes on
-# the ECO's folder take the release's rules for the GDS and views, with the
-# ECO's layout marked as made.
-ECO2_DIR := build/eco2
-ECO2_SDC_DIR := $(ECO2_DIR)/constraints
-ECO2_INPUTS := $(BUILD_DIR)/6_final.odb flow/settings.tcl flow/eco2_settings.tcl flow/eco_spares.tcl flow/rc.tcl \
-  flow/eco2.tcl
-
-.PHONY: eco2-stage eco2-gds eco2-views
-eco2-stage: $(ECO2_DIR)/6_final.def
-
-ifneq ($(BUILD_DIR),$(ECO2_DIR))
-$(ECO2_DIR)/.eco2.sha: $(BUILD_DIR)/6_final.def $(ECO2_SDC_DIR)/.applied FORCE
-	$(call checksums,$(ECO2_INPUTS) $(wildcard $(ECO2_SDC_DIR)/*.sdc))
-
-$(ECO2_DIR)/6_final.def: $(ECO2_DIR)/.eco2.sha
-	BUILD_DIR=$(ECO2_DIR) ECO_DIR=$(ECO2_DIR) PNR="$(LAYPNR)" flow/run.sh eco2
-endif
-
-eco2-gds: $(ECO2_DIR)/6_final.def
-	$(MAKE) --no-print-directory gds BUILD_DIR=$(ECO2_DIR) -o $(ECO2_DIR)/6_final.def
-
-eco2-views: eco2-gds
-	$(MAKE) --no-print-directory views BUILD_DIR=$(ECO2_DIR) VIEW_SDC_DIR=$(ECO2_SDC_DIR) \
-	  -o $(ECO2_DIR)/6_final.def -o $(ECO2_DIR)/6_final.gds
