@@ -396,8 +396,11 @@ released synchronously in its own domain through a reset synchronizer. In
 
 ``rst_n`` (core, ``clk``)
   Clears the data path, the allocator, the trackers, the register file, the
-  memory BIST sequencer and the core side of the ring handshake. The core's
-  reset state is synchronized into ``ring_clk``. After release the core
+  memory BIST sequencer and the core side of the ring handshake. The read
+  data of the handshake and the collars' fail bits keep their values, so a
+  read that the node takes as acknowledged returns the register's value, and
+  the TAP reads a finished test's fail bits until it sees done fall. The
+  core's reset state is synchronized into ``ring_clk``. After release the core
   clears the flag memory (256 words) and the four statistics banks (512 words
   each, in parallel) in 512 cycles. The sample port takes nothing until the
   sweep has ended and ``CTRL.enable`` is set, then waits for ``in_sym_start``.
@@ -450,8 +453,8 @@ Memory BIST (``ins_mbist``)
   w1; down r1 w0; down r0) at core speed over all 19 macros in parallel,
   testing port A and then port B of each two-port macro. It sends pipelined
   commands to a collar in each SRAM wrapper, which drives the macro's BIST
-  pins, compares the registered read data and keeps a sticky fail bit. The
-  TAP reads done and the 19 fail bits. A start is accepted only while the
+  pins, compares the registered read data and keeps a sticky fail bit, which
+  only a test start clears. The TAP reads done and the 19 fail bits. A start is accepted only while the
   core is disabled and its flush has ended, and is otherwise refused. The
   collars hold ``MEN`` and ``BIST_MEN`` low for one cycle on each side of
   every ``BIST_EN`` change. After the test the core runs its clear sweep,
@@ -509,7 +512,10 @@ Clocking and modes
 
 The three clocks are asynchronous. Crossings use two-stage synchronizers on
 single control bits (request, acknowledge, reset state, BIST start and done)
-and carry data that is held stable while the control bit is in flight.
+and carry data that is held stable while the control bit is in flight. The
+held data (the ring payload, the register file's read data and the collars'
+fail bits) has no reset, so a reset of the sending side cannot change it
+while the receiving side may still take it.
 
 .. list-table::
    :header-rows: 1

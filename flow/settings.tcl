@@ -181,19 +181,13 @@ set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
 set eco_edits {}
 set eco_setup_margin 0.2
 
-# Cells that the ECO moves, with their offsets in um. Net _104024_ is routed
-# with a via and four Metal2 segments meeting at the input of _215210_. The
-# flow's extraction connects the wire, but the sign-off's extraction of the
-# same wire from the DEF drops the Metal2 segment towards _215225_, so the net
-# reads open; routing it again gave the same point. Why that extractor drops
-# it is not known (another net with such a point extracts whole). _215210_
-# moves four sites to the right, off the driver's Metal2 track.
-set eco_moves {_215210_ {1.92 0}}
+# Cells that the ECO moves, with their offsets in um, each with its reason
+set eco_moves {}
 
 # Endpoints whose worst paths get larger gates in the routing stage's repair,
 # where the filler pass that follows can still put decap beside them
 set eco_upsize_endpoints {u_symbuf.u_bank0.g_512x32.u_macro/B_MEN out_i[12]
-  u_symbuf.u_bank1.u_collar.bist_fail$_DFFE_PN0P_/D}
+  u_symbuf.u_bank1.u_collar.bist_fail$_DFFE_PP_/D}
 # A gate on such a path that has no larger size (nand4, o21ai and a22oi come
 # in one size) gets a buffer after it where its output's slew is over
 # eco_buffer_slew. The memory test's compare in the symbol buffer's bank 1

@@ -130,6 +130,7 @@ module ins
   logic bist_running;
   logic bist_done;
   logic bist_done_pulse;
+  logic bist_fails_valid;
   logic bist_refused;
   logic [BIST_MACROS-1:0] bist_fail;
 
@@ -277,7 +278,7 @@ module ins
     .st_sweep          (sweep_busy),
     .st_bist_running   (bist_running),
     .st_bist_done      (bist_done),
-    .st_bist_failed    (|bist_fail),
+    .st_bist_failed    ((|bist_fail) && bist_fails_valid),
     .frame_error       (frame_error),
     .hit_event         (hit_event),
     .refused_event     (refused_event),
@@ -328,6 +329,7 @@ module ins
     .running         (bist_running),
     .done            (bist_done),
     .done_pulse      (bist_done_pulse),
+    .fails_valid     (bist_fails_valid),
     .refused         (bist_refused)
   );
 

@@ -245,7 +245,7 @@ module ins_input
       end else if (start) begin
         synced <= 1'b1;
       end
-      accepting <= (mode_next == RUNNING);
+      accepting <= (mode_next == RUNNING) && !early && (drop_left <= 12'd1);
       idle <= (mode_next == STOPPED) && !cfg_enable;
     end
   end

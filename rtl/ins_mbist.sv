@@ -15,6 +15,7 @@ module ins_mbist
   output logic              running,
   output logic              done,
   output logic              done_pulse,
+  output logic              fails_valid,
   output logic              refused
 );
 
@@ -153,6 +154,18 @@ module ins_mbist
           end
         end
       endcase
+    end
+  end
+
+  // The collars' fail bits keep their value through a core reset and are
+  // X from power-up until a test clears them. They count for the status
+  // register only once this core reset has seen a test's clear land, which
+  // is in the cycle that the march enters.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fails_valid <= 1'b0;
+    end else if (state == MB_ENTER) begin
+      fails_valid <= 1'b1;
     end
   end
 

@@ -201,17 +201,23 @@ module ins_regs
     if (!rst_n) begin
       armed <= 1'b0;
       reg_ack <= 1'b0;
-      reg_rdata <= '0;
     end else begin
       if (!req_sync) begin
         armed <= 1'b1;
       end
       if (access) begin
         reg_ack <= 1'b1;
-        reg_rdata <= read_value;
       end else if (reg_ack && !req_sync) begin
         reg_ack <= 1'b0;
       end
+    end
+  end
+
+  // Read data has no reset: the ring node can still take it after rst_n
+  // has cleared the acknowledge, so it must hold until the next access.
+  always_ff @(posedge clk) begin
+    if (access) begin
+      reg_rdata <= read_value;
     end
   end
 

@@ -125,10 +125,10 @@ module ins_sram_collar
   assign read_word = port_b_dd ? b_dout_q : a_dout_q;
   assign mismatch = check_dd && (read_word != {BITS{data_dd}});
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bist_fail <= 1'b0;
-    end else if (cmd_q[BIST_CLEAR]) begin
+  // The fail bit has no reset, so a core reset cannot clear it while the
+  // TAP still shows the test as done. A test start clears it.
+  always_ff @(posedge clk) begin
+    if (cmd_q[BIST_CLEAR]) begin
       bist_fail <= 1'b0;
     end else if (mismatch) begin
       bist_fail <= 1'b1;

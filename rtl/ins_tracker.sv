@@ -36,7 +36,6 @@ module ins_tracker
   logic [15:0] trim_step;
   logic [15:0] lock_thr;
   logic [3:0]  retire_syms;
-  logic        every_sample;
   logic [15:0] interval_mask;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -45,14 +44,12 @@ module ins_tracker
       trim_step <= '0;
       lock_thr <= '0;
       retire_syms <= '0;
-      every_sample <= 1'b0;
       interval_mask <= '0;
     end else begin
       mu <= cfg_mu;
       trim_step <= cfg_trim_step;
       lock_thr <= cfg_lock_thr;
       retire_syms <= cfg_retire_syms;
-      every_sample <= (cfg_trim_interval == 4'd0);
       interval_mask <= 16'((17'd1 << cfg_trim_interval) - 17'd1);
     end
   end
@@ -182,6 +179,16 @@ module ins_tracker
   assign amp_i = acc_i[31:16];
   assign amp_q = acc_q[31:16];
 
+  // trim point at stage 1
+  logic [15:0] count;
+  logic        trim;
+  logic        trim_point;
+
+  // A valid sample at stage 1 is at a trim point when the low interval bits
+  // of its count are all ones before the increment. Forwarding needs no more
+  // than that, because a start, clear or retirement drops the next turn.
+  assign trim_point = valid_1 && ((count & interval_mask) == interval_mask);
+
   // stage 0: rebuild, lock level and trim cross product
   logic signed [16:0] rebuilt_i;
   logic signed [16:0] rebuilt_q;
@@ -202,15 +209,16 @@ module ins_tracker
   assign rounded_i = 17'((32'(amp_i) * 32'(carrier_i[0]) - 32'(amp_q) * 32'(carrier_q[0]) + 32'sd16384) >>> 15);
   assign rounded_q = 17'((32'(amp_i) * 32'(carrier_q[0]) + 32'(amp_q) * 32'(carrier_i[0]) + 32'sd16384) >>> 15);
 
-  // When every valid sample is a trim point, the previous sample's amplitude
-  // is taken here in the cycle before it lands in the prior register.
+  // When the sample at stage 1 is a trim point, its amplitude is taken here
+  // in the cycle before it lands in the prior register, whatever the
+  // interval was when the sample at stage 0 was counted.
   always_comb begin
     prior_use_i = prior_i;
     prior_use_q = prior_q;
     if (start_1) begin
       prior_use_i = '0;
       prior_use_q = '0;
-    end else if (every_sample && valid_1) begin
+    end else if (trim_point) begin
       prior_use_i = amp_i_1;
       prior_use_q = amp_q_1;
     end
@@ -273,10 +281,8 @@ module ins_tracker
   assign busy = active_state || start_lookup || start_0 || start_1;
 
   // stage 1: frequency trim
-  logic [15:0] count;
   logic [15:0] count_next;
   logic        counted;
-  logic        trim;
   logic        trim_up;
   logic        trim_down;
 

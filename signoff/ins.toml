@@ -122,13 +122,13 @@ reason = "Ring payload, loaded when the node raises the request and held until t
 scheme = "qualified"
 from = ["u_regs.reg_rdata"]
 to = ["u_ring.done_data"]
-reason = "Read data, loaded with the acknowledge and held until the request falls. The node takes it when u_ring.u_ack_sync shows the acknowledge high."
+reason = "Read data, loaded with the acknowledge and held until the next access. It has no reset, so a core reset that clears the acknowledge leaves it still. The node takes it when u_ring.u_ack_sync shows the acknowledge high."
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_fft.u_delay*.u_collar.bist_fail", "u_symbuf.u_bank*.u_collar.bist_fail", "u_output.u_flags.u_collar.bist_fail", "u_stats.u_bank*.u_collar.bist_fail"]
 to = ["u_tap.dr_shift", "u_tap.tdo"]
-reason = "Sticky fail bits of the 19 collars, which stay still once the test is done. Capture-DR takes them only while u_tap.u_done_sync shows done and no start is in flight, and reads 0 otherwise."
+reason = "Sticky fail bits of the 19 collars, which stay still once the test is done. They have no reset and only a test start clears them, so a core reset leaves them still while done is on its way down. Capture-DR takes them only while u_tap.u_done_sync shows done and no start is in flight, and reads 0 otherwise."
 
 # Scan output retiming
 [[crossing]]

@@ -195,6 +195,224 @@ module ins_reset_probe (
 
 endmodule
 
+// Frequency trim of a tracker by the rule of the design specification. The
+// sample at stage 0 in cycle t has its valid bit and start from cycle t - 2,
+// its amplitude in acc during t, and its trim shows in freq from t + 2.
+// TRIM_INTERVAL reaches the tracker through registers, so the probe keeps a
+// copy of the trim state for each cycle from two before to two after the
+// sample's own, and fails a move of f only when no copy gives a trim in that
+// direction. A trim point that every copy shares brings them together again.
+// Only the direction is checked, and a trim may leave f as it is, so that a
+// step that shrinks as the tracker settles still passes.
+module ins_trim_probe (
+  input logic        clk,
+  input logic        rst_n,
+  input logic        in_valid,
+  input logic        start,
+  input logic        active,
+  input logic [3:0]  interval,
+  input logic [15:0] step,
+  input logic [31:0] acc_i,
+  input logic [31:0] acc_q,
+  input logic [31:0] freq
+);
+
+  localparam int DEPTH = 8;
+  localparam int COPIES = 5;
+
+  string name = "";
+
+  initial begin
+    name = ins_watch::unit_name($sformatf("%m"), 1);
+  end
+
+  // history, one entry a cycle
+  bit          seen_valid [DEPTH];
+  bit          seen_start [DEPTH];
+  bit          seen_active [DEPTH];
+  logic [3:0]  seen_interval [DEPTH];
+  logic [15:0] seen_step [DEPTH];
+  logic signed [15:0] seen_amp_i [DEPTH];
+  logic signed [15:0] seen_amp_q [DEPTH];
+  logic [31:0] seen_freq [DEPTH];
+
+  int cycle = 0;
+  int settled = 0;
+  realtime last_edge = -1.0;
+  realtime period = 0.0;
+
+  // trim state of each copy
+  bit started = 1'b0;
+  bit blind = 1'b0;
+  int count = 0;
+  longint prior_i [COPIES];
+  longint prior_q [COPIES];
+  bit alive [COPIES];
+  int faults = 0;
+
+  // the last counted sample, for the window count
+  int last_sample = -10;
+  bit last_trim = 1'b0;
+  logic [3:0] last_interval = '0;
+
+  function automatic int at(input int offset);
+    return ((cycle + offset) % DEPTH + DEPTH) % DEPTH;
+  endfunction
+
+  function automatic void fault(input string message);
+    faults++;
+    ins_watch::trim_faults++;
+    if (faults <= 4) begin
+      ins_watch::fail($sformatf("%s: %s", name, message));
+    end
+    blind = 1'b1;
+  endfunction
+
+  // sample t, two cycles back
+  function automatic void check_sample();
+    bit valid;
+    bit counted;
+    bit skip;
+    bit shared;
+    bit matched;
+    logic signed [15:0] amp_i;
+    logic signed [15:0] amp_q;
+    logic signed [31:0] delta;
+    logic [3:0] interval_at [COPIES];
+    bit trim [COPIES];
+    int expected [COPIES];
+    int observed;
+    int step_largest;
+    longint product;
+    longint rule_prior_i;
+    longint rule_prior_q;
+
+    valid = seen_valid[at(-4)];
+    amp_i = seen_amp_i[at(-2)];
+    amp_q = seen_amp_q[at(-2)];
+    delta = seen_freq[at(0)] - seen_freq[at(-1)];
+    observed = delta > 0 ? 1 : (delta < 0 ? -1 : 0);
+    skip = seen_start[at(-3)] || seen_start[at(-2)] || seen_start[at(-1)];
+
+    if (seen_start[at(-4)] && seen_active[at(0)]) begin
+      started = 1'b1;
+      blind = 1'b0;
+      count = 0;
+      for (int d = 0; d < COPIES; d++) begin
+        prior_i[d] = 0;
+        prior_q[d] = 0;
+        alive[d] = 1'b1;
+      end
+    end
+    if (!seen_active[at(0)]) begin
+      started = 1'b0;
+    end
+
+    counted = started && valid;
+    if (counted) begin
+      count++;
+    end
+    rule_prior_i = prior_i[2];
+    rule_prior_q = prior_q[2];
+    shared = counted;
+    for (int d = 0; d < COPIES; d++) begin
+      interval_at[d] = seen_interval[at(d - 4)];
+      trim[d] = counted && (count % (1 << interval_at[d])) == 0;
+      expected[d] = 0;
+      if (trim[d]) begin
+        product = prior_i[d] * amp_q - prior_q[d] * amp_i;
+        expected[d] = product > 0 ? 1 : (product < 0 ? -1 : 0);
+        prior_i[d] = amp_i;
+        prior_q[d] = amp_q;
+      end
+      shared = shared && trim[d];
+    end
+
+    step_largest = 0;
+    for (int offset = -4; offset <= 0; offset++) begin
+      if (int'(seen_step[at(offset)]) > step_largest) begin
+        step_largest = int'(seen_step[at(offset)]);
+      end
+    end
+
+    if (skip) begin
+    end else if (delta > step_largest || delta < -step_largest) begin
+      fault($sformatf("f moved by %0d, TRIM_STEP is %0d", delta, seen_step[at(-2)]));
+    end else if (!seen_active[at(0)]) begin
+      if (observed != 0) begin
+        fault($sformatf("f moved by %0d while the tracker is not active", delta));
+      end
+    end else if (started && !blind) begin
+      matched = 1'b0;
+      for (int d = 0; d < COPIES; d++) begin
+        if (alive[d] && (observed == 0 || observed == expected[d])) begin
+          matched = 1'b1;
+        end else begin
+          alive[d] = 1'b0;
+        end
+      end
+      if (trim[2] && observed != 0) begin
+        ins_watch::trims_checked++;
+      end
+      if (!matched) begin
+        fault($sformatf("trim at count %0d moved f by %0d, the rule gives %s (TRIM_INTERVAL %0d, %0d a cycle before; A %0d %0d, P %0d %0d)",
+                        count, delta, !trim[2] ? "no trim" : (expected[2] > 0 ? "up" : (expected[2] < 0 ? "down" : "no change")),
+                        interval_at[2], interval_at[1], amp_i, amp_q, rule_prior_i, rule_prior_q));
+      end
+    end
+
+    if (shared) begin
+      blind = 1'b0;
+      for (int d = 0; d < COPIES; d++) begin
+        alive[d] = 1'b1;
+      end
+    end
+
+    // interval 0 in force from the sample right after a trim point
+    if (counted) begin
+      if (interval_at[2] == 4'd0 && last_interval != 4'd0 && last_trim && last_sample == cycle - 1) begin
+        ins_watch::trim_windows++;
+      end
+      last_sample = cycle;
+      last_trim = trim[2];
+      last_interval = interval_at[2];
+    end
+  endfunction
+
+  // A gated clock that stops leaves the history stale, so the probe starts
+  // again after any gap.
+  always @(posedge clk) begin
+    if (last_edge >= 0.0 && (period == 0.0 || $realtime - last_edge < period)) begin
+      period = $realtime - last_edge;
+    end
+    if (last_edge >= 0.0 && $realtime - last_edge > 1.5 * period) begin
+      settled = 0;
+    end
+    last_edge = $realtime;
+    cycle++;
+    seen_valid[at(0)] = in_valid === 1'b1;
+    seen_start[at(0)] = start === 1'b1;
+    seen_active[at(0)] = active === 1'b1;
+    seen_interval[at(0)] = interval;
+    seen_step[at(0)] = step;
+    seen_amp_i[at(0)] = acc_i[31:16];
+    seen_amp_q[at(0)] = acc_q[31:16];
+    seen_freq[at(0)] = freq;
+    if (rst_n !== 1'b1 || !ins_watch::core_rst_n) begin
+      settled = 0;
+      started = 1'b0;
+    end else if (settled < DEPTH) begin
+      settled++;
+    end
+    if (settled >= DEPTH && ins_watch::watch_on) begin
+      check_sample();
+    end else begin
+      started = 1'b0;
+    end
+  end
+
+endmodule
+
 bind sg13g2_slgcp_1 ins_gate_probe u_probe (.CLK (CLK), .GATE (GATE), .GCLK (GCLK));
 
 bind ins_sram_1p ins_collar_probe u_probe (.clk (clk), .rst_n (rst_n), .request (en), .block (block));
@@ -208,4 +426,9 @@ bind ins_symbuf ins_fill_probe u_probe (
 
 bind ins_reset_sync ins_reset_probe u_probe (
   .clk (clk), .rst_in_n (rst_in_n), .scan_mode (scan_mode), .rst_out_n (rst_out_n)
+);
+
+bind ins_tracker ins_trim_probe u_trim_probe (
+  .clk (clk), .rst_n (rst_n), .in_valid (in_valid), .start (start), .active (active),
+  .interval (cfg_trim_interval), .step (cfg_trim_step), .acc_i (acc_i), .acc_q (acc_q), .freq (freq)
 );

@@ -190,6 +190,10 @@ module ins_tb;
       $display("FIGURE bin_rate_pct %0.2f", rate_worst);
     end
     $display("FIGURE cycles %0d", cycles_end >= 0 ? cycles_end : clk_count);
+    if (ins_watch::trims_checked > 0) begin
+      $display("NOTE trim probes: %0d moves of f checked, %0d against the rule", ins_watch::trims_checked,
+               ins_watch::trim_faults);
+    end
     if (errors + ins_watch::errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -816,6 +820,10 @@ module ins_tb;
   int bins_allowed = 0;
   int next_bin = 0;
   bit rhythm = 1'b0;
+  // directed frames are silent unless noisy, and the next erased_bins bins
+  // belong to erased frames
+  bit noisy = 1'b0;
+  int erased_bins = 0;
 
   function automatic void skip_rate_records();
     while (expect_index < RECORDS && expect_records[expect_index][63:60] == EXPECT_RATE) begin
@@ -827,6 +835,7 @@ module ins_tb;
   function automatic void core_reset_seen();
     ins_watch::trackers_free = 1'b1;
     bins_allowed = 0;
+    erased_bins = 0;
     next_bin = 0;
     rhythm = 1'b0;
     rate_left = 0;
@@ -868,6 +877,7 @@ module ins_tb;
   endfunction
 
   function automatic void check_directed_bin();
+    logic erased;
     if (bins_allowed <= 0) begin
       fail($sformatf("bin %0d leaves with no complete frame behind it", out_bin));
       return;
@@ -877,9 +887,16 @@ module ins_tb;
       fail($sformatf("bin %0d leaves, expected bin %0d", out_bin, next_bin));
     end
     next_bin = (int'(out_bin) + 1) % FFT_POINTS;
-    if (out_i !== 16'h0000 || out_q !== 16'h0000 || out_erasure !== 1'b0 || out_ingress !== 1'b0) begin
-      fail($sformatf("bin %0d of a silent frame: i %04h q %04h erasure %b ingress %b",
-                     out_bin, out_i, out_q, out_erasure, out_ingress));
+    erased = erased_bins > 0;
+    if (erased) begin
+      erased_bins--;
+    end
+    if (noisy) begin
+      return;
+    end
+    if (out_i !== 16'h0000 || out_q !== 16'h0000 || out_erasure !== erased || out_ingress !== 1'b0) begin
+      fail($sformatf("bin %0d of a silent %sframe: i %04h q %04h erasure %b ingress %b",
+                     out_bin, erased ? "erased " : "", out_i, out_q, out_erasure, out_ingress));
     end
   endfunction
 
@@ -1884,6 +1901,315 @@ module ins_tb;
     mbist_fault_groups();
   endtask
 
+  // reset_read. A read with rst_n asserted offset clk cycles after its header
+  // reaches the node, at a random point inside that cycle. The response must
+  // be accepted with the register's value or refused with data 0.
+  int reset_reads = 0;
+  int reset_reads_accepted = 0;
+  int reset_reads_wrong = 0;
+
+  task automatic reset_read_trial(input logic [7:0] address, input logic [15:0] expected, input int offset);
+    int tag;
+    bit answered;
+    bit accepted;
+    logic [15:0] value;
+    fork
+      ring_request(1'b0, address, 16'h0000, tag);
+      begin
+        @(ring_header_event);
+        @(posedge ring_clk);
+        repeat (offset) begin
+          @(posedge clk);
+        end
+        #(clk_period * real'($urandom_range(999)) / 1000.0);
+        pulse_resets_minimum(HIT_CORE);
+      end
+    join
+    ring_wait(tag, 1'b0, 16'h0000, answered, accepted, value);
+    reset_reads++;
+    if (accepted) begin
+      reset_reads_accepted++;
+      if (value !== expected) begin
+        reset_reads_wrong++;
+        if (reset_reads_wrong <= 8) begin
+          fail($sformatf("read of %02h with rst_n asserted %0d clk cycles after its header: accepted with %04h, expected %04h",
+                         address, offset, value, expected));
+        end
+      end
+    end
+    repeat (6) begin
+      @(negedge ring_clk);
+    end
+    wait_sweep_done();
+  endtask
+
+  task automatic run_reset_read();
+    phase("rst_n during register reads");
+    wait_sweep_done();
+    for (int pass = 0; pass < 3; pass++) begin
+      for (int offset = 8; offset <= 32; offset++) begin
+        reset_read_trial(REG_ID, BLOCK_ID, offset);
+        reg_write(REG_TRIM_INTERVAL, 16'd8);
+        reset_read_trial(REG_TRIM_INTERVAL, 16'd8, offset);
+      end
+    end
+    $display("reset reads: %0d reads, %0d accepted, %0d accepted with wrong data", reset_reads,
+             reset_reads_accepted, reset_reads_wrong);
+    if (reset_reads_wrong > 0) begin
+      fail($sformatf("%0d of %0d reads met by rst_n were accepted with wrong data", reset_reads_wrong, reset_reads));
+    end
+    if (reset_reads_accepted == 0 || reset_reads_accepted == reset_reads) begin
+      fail($sformatf("the resets never straddled a read: %0d of %0d accepted", reset_reads_accepted, reset_reads));
+    end
+  endtask
+
+  // reset_mbist. A memory test with faults, then rst_n at a random point of a
+  // tck cycle, with the Capture-DR of MBIST_STATUS from a cycle before the
+  // fall to five after it. Done may still read 1 just after the reset, but
+  // only with the fail bits that the test found.
+  localparam logic [18:0] RESET_MBIST_FAULTS = 19'h4_0421;
+  int mbist_captures_done = 0;
+  int mbist_captures_cleared = 0;
+  int mbist_captures_wrong = 0;
+
+  task automatic reset_mbist_trial(input int lead);
+    logic [21:0] status;
+    logic [63:0] data_out;
+    logic [18:0] found;
+    wait_sweep_done();
+    ins_watch::fault = RESET_MBIST_FAULTS;
+    mbist_start();
+    mbist_wait_done(status);
+    ins_watch::fault = '0;
+    found = status[18:0];
+    if (found === 19'd0) begin
+      fail($sformatf("memory test with faults in %05h found none", RESET_MBIST_FAULTS));
+    end
+    tap_ir(IR_MBIST_STATUS);
+    fork
+      begin
+        repeat (lead) begin
+          @(negedge tck);
+        end
+        tap_dr(22, 64'd0, data_out);
+      end
+      begin
+        repeat (4) begin
+          @(negedge tck);
+        end
+        #(TCK_PERIOD * real'($urandom_range(999)) / 1000.0);
+        pulse_resets_minimum(HIT_CORE);
+      end
+    join
+    status = data_out[21:0];
+    if (status[MBIST_DONE] === 1'b1) begin
+      mbist_captures_done++;
+      if (status[18:0] !== found) begin
+        mbist_captures_wrong++;
+        fail($sformatf("MBIST_STATUS %06h captured around rst_n (lead %0d): done with fail bits %05h, the test found %05h",
+                       status, lead, status[18:0], found));
+      end
+    end else begin
+      mbist_captures_cleared++;
+    end
+    repeat (6) begin
+      @(negedge ring_clk);
+    end
+    wait_sweep_done();
+  endtask
+
+  task automatic run_reset_mbist();
+    phase("rst_n around a capture of MBIST_STATUS after a failed memory test");
+    for (int pass = 0; pass < 3; pass++) begin
+      for (int lead = 0; lead <= 6; lead++) begin
+        reset_mbist_trial(lead);
+      end
+    end
+    $display("reset captures: %0d done, %0d done with wrong fail bits, %0d cleared", mbist_captures_done,
+             mbist_captures_wrong, mbist_captures_cleared);
+    if (mbist_captures_done == 0 || mbist_captures_cleared == 0) begin
+      fail("the captures never straddled the reset");
+    end
+
+    // a clean test leaves no fault and closes the memory-test window
+    mbist_run();
+  endtask
+
+  // fill_status. A framing error after FILL_TAKEN window samples starts a
+  // fill of R cycles, and STATUS is read over the ring while samples keep
+  // coming. The register is read between request and response, so a read
+  // that starts and ends inside the fill must show accepting 0, and one that
+  // starts after it 1.
+  localparam int FILL_TAKEN = 100;
+  localparam int FILL_CYCLES = FFT_POINTS - FILL_TAKEN;
+  localparam int FILL_NEXT_START = FFT_POINTS + 50;
+
+  task automatic run_fill_status();
+    logic [15:0] value;
+    logic [15:0] frame_errors;
+    longint early = -1;
+    longint request;
+    bit streaming;
+    int in_fill;
+    int fill_wrong;
+    int after_fill;
+    int after_wrong;
+    phase("STATUS.accepting during a framing fill");
+    start_traffic(0);
+    streaming = 1'b1;
+    in_fill = 0;
+    fill_wrong = 0;
+    after_fill = 0;
+    after_wrong = 0;
+    fork
+      begin
+        for (int n = 0; n < FILL_NEXT_START + FFT_POINTS; n++) begin
+          @(negedge clk);
+          in_valid = 1'b1;
+          in_sym_start = n == 0 || n == FILL_TAKEN || n == FILL_NEXT_START;
+          in_i = 16'h0000;
+          in_q = 16'h0000;
+          if (n == FILL_TAKEN) begin
+            early = clk_count;
+            bins_allowed += FFT_POINTS;
+            erased_bins += FFT_POINTS;
+          end
+          if (n == FILL_NEXT_START + FFT_POINTS - 1) begin
+            bins_allowed += FFT_POINTS;
+          end
+        end
+        hold_input();
+        streaming = 1'b0;
+      end
+      begin
+        wait (early >= 0);
+        while (streaming) begin
+          request = clk_count;
+          reg_read(REG_STATUS, value);
+          if (request >= early && clk_count <= early + FILL_CYCLES) begin
+            in_fill++;
+            if (value[STATUS_ACCEPTING] !== 1'b0) begin
+              fill_wrong++;
+              if (fill_wrong <= 8) begin
+                fail($sformatf("STATUS %04h read %0d to %0d cycles into a framing fill of %0d cycles",
+                               value, request - early, clk_count - early, FILL_CYCLES));
+              end
+            end
+          end else if (request >= early + FILL_CYCLES && streaming) begin
+            after_fill++;
+            if (value[STATUS_ACCEPTING] !== 1'b1) begin
+              after_wrong++;
+              fail($sformatf("STATUS %04h read %0d cycles after a framing fill", value, request - early - FILL_CYCLES));
+            end
+          end
+        end
+      end
+    join
+    stop_traffic_and_flush();
+    reg_read(REG_FRAME_ERRORS, frame_errors);
+    $display("fill reads: %0d inside the fill, %0d of them accepting; %0d after it, %0d of them not accepting",
+             in_fill, fill_wrong, after_fill, after_wrong);
+    if (fill_wrong > 0) begin
+      fail($sformatf("%0d of %0d STATUS reads inside the fill show accepting", fill_wrong, in_fill));
+    end
+    if (in_fill < 10 || after_fill < 10) begin
+      fail($sformatf("%0d STATUS reads inside the fill and %0d after it, expected 10 each", in_fill, after_fill));
+    end
+    if (frame_errors !== 16'd1) begin
+      fail($sformatf("FRAME_ERRORS reads %04h after one framing error", frame_errors));
+    end
+  endtask
+
+  // trim_write. One tracker trims a carrier in noise while TRIM_INTERVAL is
+  // written to 0 and back to 1, 2 or 3, with a sample in every cycle. The
+  // writes start at varied clk and ring_clk offsets, so the change lands at
+  // every position in the trim interval, and the trim probes check every
+  // trim. MU 4 makes A move in every sample, so that the sign of cross
+  // depends on which P it is formed with.
+  localparam int TRIM_BIN = 700;
+  localparam real TRIM_AMPLITUDE = 2000.0;
+  localparam int TRIM_NOISE = 512;
+  localparam int TRIM_WRITES = 240;
+
+  task automatic run_trim_write();
+    logic [15:0] carrier_i [FFT_POINTS];
+    logic [15:0] carrier_q [FFT_POINTS];
+    logic [15:0] value;
+    real angle;
+    bit stop;
+    int frames;
+
+    phase("TRIM_INTERVAL written to 0 and back while a tracker trims");
+    for (int n = 0; n < FFT_POINTS; n++) begin
+      angle = 2.0 * 3.14159265358979 * real'(TRIM_BIN * n % FFT_POINTS) / real'(FFT_POINTS);
+      carrier_i[n] = 16'($rtoi(TRIM_AMPLITUDE * $cos(angle) + 65536.5) - 65536);
+      carrier_q[n] = 16'($rtoi(TRIM_AMPLITUDE * $sin(angle) + 65536.5) - 65536);
+    end
+    ins_watch::trackers_free = 1'b0;
+    wait_sweep_done();
+    reg_write(REG_PERS_LIMIT, 16'd1);
+    reg_write(REG_RETIRE_SYMS, 16'd0);
+    reg_write(REG_MU, 16'd4);
+    reg_write(REG_TRIM_STEP, 16'd2048);
+    reg_write(REG_TRIM_INTERVAL, 16'd1);
+    start_traffic(0);
+    noisy = 1'b1;
+    stop = 1'b0;
+    frames = 0;
+    fork
+      begin
+        while (!stop) begin
+          for (int n = 0; n < FFT_POINTS; n++) begin
+            @(negedge clk);
+            in_valid = 1'b1;
+            in_sym_start = n == 0;
+            in_i = carrier_i[n] + 16'($urandom_range(2 * TRIM_NOISE)) - 16'(TRIM_NOISE);
+            in_q = carrier_q[n] + 16'($urandom_range(2 * TRIM_NOISE)) - 16'(TRIM_NOISE);
+          end
+          bins_allowed += FFT_POINTS;
+          frames++;
+        end
+        hold_input();
+      end
+      begin
+        reg_read(REG_TRACKER_ACTIVE, value);
+        while (value == 16'h0000 && frames < 16) begin
+          reg_read(REG_TRACKER_ACTIVE, value);
+        end
+        if (value == 16'h0000) begin
+          fail($sformatf("no tracker started on the carrier in %0d frames", frames));
+        end else begin
+          for (int k = 0; k < TRIM_WRITES; k++) begin
+            repeat (k % 8) begin
+              @(negedge clk);
+            end
+            reg_write(REG_TRIM_INTERVAL, 16'd0);
+            repeat ((k / 8) % 4) begin
+              @(negedge ring_clk);
+            end
+            reg_write(REG_TRIM_INTERVAL, 16'(1 + k % 3));
+          end
+        end
+        stop = 1'b1;
+      end
+    join
+    stop_traffic_and_flush();
+    noisy = 1'b0;
+    if (!ins_watch::probes_found) begin
+      $display("NOTE trim rule not checked: no RTL probes in this build");
+      return;
+    end
+    $display("trim writes: %0d writes of TRIM_INTERVAL 0, %0d took effect right after a trim point; %0d moves of f checked, %0d against the rule",
+             TRIM_WRITES, ins_watch::trim_windows, ins_watch::trims_checked, ins_watch::trim_faults);
+    if (ins_watch::trim_faults > 0) begin
+      fail($sformatf("%0d trims went against the rule while TRIM_INTERVAL changed", ins_watch::trim_faults));
+    end
+    if (ins_watch::trim_windows < 20) begin
+      fail($sformatf("TRIM_INTERVAL 0 took effect right after a trim point %0d times, expected at least 20",
+                     ins_watch::trim_windows));
+    end
+  endtask
+
   // Every macro model must be in place. The RTL probes stand only in the
   // project's file list, so other builds say that they did not run.
   function automatic void check_watch_bound();
@@ -1893,7 +2219,7 @@ module ins_tb;
       end
     end
     if (!ins_watch::probes_found) begin
-      $display("NOTE tracker clock-gate, collar and symbol-buffer fill probes not run: no RTL probes in this build");
+      $display("NOTE tracker clock-gate, trim, collar and symbol-buffer fill probes not run: no RTL probes in this build");
     end else if (ins_watch::gates_found != TRACKERS) begin
       fail($sformatf("%0d tracker clock gates carry a probe, expected %0d", ins_watch::gates_found, TRACKERS));
     end
@@ -1919,6 +2245,10 @@ module ins_tb;
       "reset_ring": run_reset_ring();
       "reset_min": run_reset_min();
       "bist_tap": run_bist_tap();
+      "reset_read": run_reset_read();
+      "reset_mbist": run_reset_mbist();
+      "fill_status": run_fill_status();
+      "trim_write": run_trim_write();
       default: run_case();
     endcase
     finish_run();

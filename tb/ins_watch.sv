@@ -21,6 +21,11 @@ package ins_watch;
   bit preload_request = 1'b0;
   logic [15:0] preload_value = '0;
 
+  // trim probes
+  int trims_checked = 0;
+  int trim_windows = 0;
+  int trim_faults = 0;
+
   int errors = 0;
 
   // Instance path below dut, less its last levels, with backslashes and
