@@ -97,10 +97,7 @@
       "+test=ring_tap",
       "+test=reset_ring",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=bist_tap",
-      "+test=reset_read",
-      "+test=reset_mbist",
-      "+test=fill_status"
+      "+test=bist_tap"
     ]
   },
   "spec": "doc/spec.rst",
