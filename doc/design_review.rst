@@ -36,8 +36,11 @@ finding.
        by about 3 dB.
      - serious
      - Slow frequency trim from the amplitude's rotation, outside the loop;
-       the phase steps on valid samples only.
-     - ``offcentre`` (phase R3), 26 dB or more required by the model's self-test
+       the phase steps on valid samples only. The trim step shrinks after
+       the first 1536 and 2048 trim points and each trim kicks the phase,
+       so the frequency stays close once pulled in.
+     - ``offcentre`` and ``depth`` (phase R3); the model's self-test
+       requires 26 dB or more on ten data sets with four prefix lengths
    * - R4
      - Gate simulation starts SRAMs at all ones, so every bin reads as
        tracked and the statistics as saturated.

@@ -276,7 +276,9 @@ All registers are 16 bits. Fields not listed read 0. Reset values apply after
      - ``TRIM_STEP``
      - RW
      - 0
-     - 15:0 frequency trim step (0 turns trim off)
+     - 15:0 frequency trim step at a tracker's first 1536 trim points,
+       halved at the next 512 and quartered after them; each trim also
+       kicks the NCO phase by 1024 times its step (0 turns trim off)
    * - 0x08
      - ``TRIM_INTERVAL``
      - RW

@@ -99,7 +99,9 @@ Quantities below are per cycle; a cycle with ``v(t)`` = 0 still advances the
 loop with no update.
 
 NCO
-  ``phi(t+1) = phi(t) + f(t)`` when ``v(t)``, else ``phi(t)`` (modulo 2^32).
+  ``phi(t+1) = phi(t) + f(t) + k(t)`` when ``v(t)``, else ``phi(t) + k(t)``
+  (modulo 2^32), where ``k(t)`` is the phase kick of a trim that lands in
+  cycle ``t`` and 0 in every other cycle.
   ``c(t) = cos + j sin`` from the sine table below at index
   ``p = phi(t)[31:22]``; cosine is the sine at index ``(p + 256) mod 1024``.
 
@@ -129,18 +131,30 @@ Accumulate (delayed LMS, loop delay 9 cycles)
   gather and sum 2, subtract 1, broadcast 1, error product 2, accumulate 1.
 
 Frequency trim
-  Each active tracker counts its valid samples from its start. In the cycle
-  ``t`` whose valid sample makes the count a multiple of ``2^TRIM_INTERVAL``,
-  it forms ``cross = P_I A_Q - P_Q A_I`` from ``A = a(t) >>> 16`` and the
-  value ``P`` stored at the previous trim point (0 after the start), stores
-  ``P = A``, and sets ``f = f + TRIM_STEP`` when ``cross > 0`` and
-  ``f = f - TRIM_STEP`` when ``cross < 0``. The new ``f`` is first used for
-  the phase step of cycle ``t + 4``. The count includes the frame-start
-  sample at which the tracker starts. Each trim adds its own step when it
-  lands, four cycles after it is decided, so trims decided less than four
-  cycles apart accumulate. A positive ``cross`` means the amplitude
-  turns counter-clockwise, so the carrier lies above the NCO. The trim sits
-  outside the 9-cycle loop. ``TRIM_STEP`` = 0 turns it off.
+  Each active tracker counts its valid samples from its start. A cycle ``t``
+  whose valid sample makes the count a multiple of ``2^TRIM_INTERVAL`` is a
+  trim point. There the tracker forms ``cross = P_I A_Q - P_Q A_I`` from
+  ``A = a(t) >>> 16`` and the value ``P`` stored at the previous trim point
+  (0 after the start), and stores ``P = A``. The count includes the
+  frame-start sample at which the tracker starts.
+
+  The trim step ``s`` is ``TRIM_STEP`` at the tracker's first 1536 trim
+  points, ``TRIM_STEP >> 1`` at the next 512 and ``TRIM_STEP >> 2`` from
+  then on. When ``cross > 0`` the trim sets ``f = f + s`` and kicks the phase
+  by ``k = 1024 s``. When ``cross < 0`` it sets ``f = f - s`` and
+  ``k = -1024 s``. Both land in cycle ``t + 4``: the new ``f`` is first used
+  for the phase step of that cycle, and ``k`` is added to the phase in it
+  whether or not it holds a valid sample. Trims decided less than four cycles
+  apart accumulate. A positive ``cross`` means the amplitude turns
+  counter-clockwise, so the carrier lies above the NCO.
+
+  The sign of ``cross`` is mostly noise while the bin holds data, so a fixed
+  step lets ``f`` wander about the carrier's frequency, and the amplitude
+  loop lags the carrier in proportion. The full step pulls ``f`` in by up to
+  three quarters of a bin at ``TRIM_STEP`` = 1024, the smaller steps then
+  hold it close, and the kick damps the loop that the trim closes around
+  the accumulator's lag. The trim sits outside the
+  9-cycle loop. ``TRIM_STEP`` = 0 turns it off.
 
 Start and retire
   Trackers change only in the cycle of a frame start (the symbol start
@@ -158,16 +172,18 @@ Start and retire
   one that starts in the same cycle are always different trackers.
 
 Depth
-  Take a carrier 25 kHz off a bin centre (at bin 600.5, say) and 30 dB above
-  the data of one bin, on a stream in which 79% of the cycles hold a sample,
-  with ``MU`` = 10, ``TRIM_STEP`` = 1024, ``TRIM_INTERVAL`` = 2 and
-  ``PERS_LIMIT`` = 1. Once the trim has settled, the carrier is cancelled by
-  about 32 dB, and the bins on either side of the two that hold it (599 and
-  602) lose less than 0.3 dB of their data. The block must cancel such a
-  carrier by at least 26 dB within nine frames. The depth is the power of the
-  carrier over that of its remainder in ``e``, averaged over the tenth to the
-  fourteenth frame that hold the carrier. Its tracker starts in the fifth
-  frame, so the trim has five frames to settle.
+  Take a carrier 25 kHz off a bin centre (at bin 600.5, say) whose power is
+  1000 times the mean power that the data puts in one bin, with data on
+  every bin and any prefix length, on a stream in which 79% of the cycles
+  hold a sample, with ``MU`` = 10, ``TRIM_STEP`` = 1024, ``TRIM_INTERVAL``
+  = 2 and ``PERS_LIMIT`` = 1. The block must cancel such a carrier by at
+  least 26 dB within nine frames. The depth is the power of the carrier over
+  that of its remainder in ``e``, averaged over the tenth to the fourteenth
+  frame that hold the carrier. Its tracker starts in the fifth frame, so the
+  trim has five frames to settle. In the reference model the median depth
+  is about 31 dB with QPSK data at 3000 rms per part, and the bins on either
+  side of the two that hold the carrier (599 and 602) lose less than 0.3 dB
+  of their data (run r24).
 
 Receive window (``ins_window``)
 -------------------------------

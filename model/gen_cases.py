@@ -238,10 +238,9 @@ def acquire(trackers):
 def offcentre(trackers):
     """Carrier 25 kHz off a bin centre at 79% valid, trimmed.
 
-    With MU 10, TRIM_STEP 1024 and TRIM_INTERVAL 2 the carrier, 30 dB above
-    the data of a bin, is cancelled by 32 dB over frames 9 to 13 (the trim
-    has settled by then), and the two neighbouring bins lose less than 0.3 dB
-    of their data.
+    With MU 10, TRIM_STEP 1024 and TRIM_INTERVAL 2 the carrier is cancelled
+    by 33 dB over its tenth to fourteenth frames in the model, and the two
+    neighbouring bins lose less than 0.3 dB of their data.
     """
     source = Source(303)
     source.add_carrier(600.5, 1400.0)
@@ -251,6 +250,37 @@ def offcentre(trackers):
                + floor_init(source.energy()))
     for _ in range(14):
         stim.send(source.symbol(192))
+    stim.stop(COUNTERS)
+    stim.simple(m.END)
+    return stim
+
+
+def depth(trackers):
+    """The depth case of the design specification: a carrier at bin 600.5
+    with 1000 times the power that the data puts in one bin, QPSK data on
+    every bin at 3000 rms per part, no prefix, 1024 samples in 1300 cycles,
+    MU 10, TRIM_STEP 1024, TRIM_INTERVAL 2 and PERS_LIMIT 1. The allocator
+    starts the tracker in the fifth frame. The model's self-test measures
+    the depth of such cases; this one holds the block to the model's bins.
+    """
+    rng = np.random.default_rng(505)
+    symbols = []
+    for _ in range(14):
+        points = (rng.choice([-1.0, 1.0], m.POINTS) + 1j * rng.choice([-1.0, 1.0], m.POINTS)) / np.sqrt(2)
+        symbols.append(np.fft.ifft(points) * np.sqrt(m.POINTS) * 3000 * np.sqrt(2))
+    data = np.concatenate(symbols)
+    n = np.arange(len(data))
+    carrier = 2965 * np.exp(2j * np.pi * 600.5 * n / m.POINTS + 1j * rng.uniform(0, 2 * np.pi))
+    samples = data + carrier
+    real = np.clip(np.round(samples.real), -32768, 32767).astype(int)
+    imag = np.clip(np.round(samples.imag), -32768, 32767).astype(int)
+    energy = int(np.mean(real * real + imag * imag))
+    pairs = list(zip(real.tolist(), imag.tolist()))
+    stim = Stim()
+    stim.start([(m.MU, 10), (m.TRIM_STEP, 1024), (m.TRIM_INTERVAL, 2), (m.PERS_LIMIT, 1)]
+               + floor_init(energy))
+    for frame in range(14):
+        stim.send(pairs[frame * m.POINTS:(frame + 1) * m.POINTS])
     stim.stop(COUNTERS)
     stim.simple(m.END)
     return stim
@@ -458,6 +488,7 @@ RUNS = {
     "floor": floor,
     "framing": framing,
     "flush": flush,
+    "depth": depth,
     "reset_traffic": reset_traffic,
     "bist": bist,
     "typical": typical,

@@ -20,6 +20,10 @@ POINTS = 2048
 FRAME_MASK = 0xFFFF
 FLUSH_FRAMES = 3
 
+# trim points after which a tracker's trim step halves, then halves again
+TRIM_FIRST = 1536
+TRIM_SECOND = 2048
+
 # stimulus record kinds
 SAMPLE = 0
 WRITE = 1
@@ -301,7 +305,7 @@ def apply_taper(window_r, window_i, prefix_r, prefix_i, length, taken):
 class Tracker:
     __slots__ = ("active", "reserved", "bin", "phase", "freq", "acc_i", "acc_q",
                  "miss", "count", "last_i", "last_q", "pending_i", "pending_q",
-                 "freq_steps")
+                 "trims", "trim_count")
 
     def __init__(self):
         self.active = False
@@ -320,7 +324,8 @@ class Tracker:
         self.last_q = 0
         self.pending_i = [0] * 9
         self.pending_q = [0] * 9
-        self.freq_steps = []
+        self.trims = []
+        self.trim_count = 0
 
 
 class Canceller:
@@ -355,9 +360,12 @@ class Canceller:
         # rebuild
         rebuilt = []
         for tracker in live:
-            steps = tracker.freq_steps
-            while steps and steps[0][0] <= t:
-                tracker.freq = (tracker.freq + steps.pop(0)[1]) & 0xFFFFFFFF
+            kick = 0
+            trims = tracker.trims
+            while trims and trims[0][0] <= t:
+                _, step, phase_step = trims.pop(0)
+                tracker.freq = (tracker.freq + step) & 0xFFFFFFFF
+                kick += phase_step
             p = tracker.phase >> 22
             c_i = NCO_COS[p]
             c_q = NCO_SIN[p]
@@ -365,30 +373,38 @@ class Canceller:
             amp_q = tracker.acc_q >> 16
             sum_i += (amp_i * c_i - amp_q * c_q + 16384) >> 15
             sum_q += (amp_i * c_q + amp_q * c_i + 16384) >> 15
-            rebuilt.append((c_i, c_q, amp_i, amp_q))
+            rebuilt.append((c_i, c_q, amp_i, amp_q, kick))
 
         # subtract
         e_i = sat16(x_i - sum_i)
         e_q = sat16(x_q - sum_q)
 
         # error product, delayed accumulate, trim and NCO
-        for tracker, (c_i, c_q, amp_i, amp_q) in zip(live, rebuilt):
+        for tracker, (c_i, c_q, amp_i, amp_q, kick) in zip(live, rebuilt):
             if valid:
                 tracker.pending_i[slot_now] = (e_i * c_i + e_q * c_q) >> mu
                 tracker.pending_q[slot_now] = (e_q * c_i - e_i * c_q) >> mu
                 tracker.count = (tracker.count + 1) & 0xFFFF
-                if self.trim_step and tracker.count % (1 << self.trim_interval) == 0:
+                if tracker.count % (1 << self.trim_interval) == 0:
                     cross = tracker.last_i * amp_q - tracker.last_q * amp_i
                     tracker.last_i = amp_i
                     tracker.last_q = amp_q
+                    # The step halves after the tracker's first 1536 trim
+                    # points and again after 2048. Each trim also moves the
+                    # phase by 1024 steps, which damps the loop that the trim
+                    # closes around the accumulator's lag.
+                    trims = tracker.trim_count
+                    step = self.trim_step >> (2 if trims >= TRIM_SECOND else 1 if trims >= TRIM_FIRST else 0)
+                    tracker.trim_count = min(trims + 1, TRIM_SECOND)
                     if cross > 0:
-                        tracker.freq_steps.append((t + 4, self.trim_step))
+                        tracker.trims.append((t + 4, step, step << 10))
                     elif cross < 0:
-                        tracker.freq_steps.append((t + 4, -self.trim_step))
+                        tracker.trims.append((t + 4, -step, -(step << 10)))
                 tracker.phase = (tracker.phase + tracker.freq) & 0xFFFFFFFF
             else:
                 tracker.pending_i[slot_now] = 0
                 tracker.pending_q[slot_now] = 0
+            tracker.phase = (tracker.phase + kick) & 0xFFFFFFFF
             tracker.acc_i = sat32(tracker.acc_i + tracker.pending_i[slot_next])
             tracker.acc_q = sat32(tracker.acc_q + tracker.pending_q[slot_next])
         return e_i, e_q

@@ -4,6 +4,7 @@ import sys
 from pathlib import Path
 
 import numpy as np
+import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
@@ -142,6 +143,41 @@ def test_offcentre_carrier_cancelled_with_trim():
     print(f"off-centre depth {depth:.1f} dB")
     assert depth > 26
     assert abs(model.canceller.trackers[0].freq / 2 ** 21 - 400.5) < 0.05
+
+
+def depth_case(seed, cp):
+    """Depth of the specification's case: carrier 2965 at bin 600.5, QPSK
+    data on every bin at 3000 rms per part, 1024 samples in 1300 cycles,
+    tracker granted by the allocator. Returns the depth over frames 10 to 14
+    and the ingress bins of frames 4 and 5."""
+    rng = np.random.default_rng(seed)
+    symbol_length = cp + m.POINTS
+    data = np.concatenate([ofdm_symbol(rng, 3000 * np.sqrt(2), cp) for _ in range(14)])
+    n = np.arange(len(data))
+    carrier = 2965 * np.exp(2j * np.pi * 600.5 * n / m.POINTS + 1j * rng.uniform(0, 2 * np.pi))
+    real, imag = quantize(data + carrier)
+    energy = int(np.mean(real * real + imag * imag))
+    trackers = m.read_trackers(Path(__file__).resolve().parent.parent / "rtl" / "ins_pkg.sv")
+    model = make_model(trackers, CP_LEN=cp, MU=10, TRIM_STEP=1024, TRIM_INTERVAL=2, PERS_LIMIT=1,
+                       FLOOR_INIT_LO=energy & 0xFFFF, FLOOR_INIT_HI=energy >> 16, CTRL=1)
+    model.cycle_log = []
+    feed(model, data + carrier, symbol_length, rate=1024 / 1300)
+    log = np.array([entry[1:] for entry in model.cycle_log if entry[0]], dtype=np.float64)
+    assert len(log) == len(data)
+    judged = slice(9 * symbol_length, 14 * symbol_length)
+    remainder = (log[judged, 2] - log[judged, 0]) + 1j * (log[judged, 3] - log[judged, 1]) + carrier[judged]
+    depth = 10 * np.log10(np.mean(np.abs(carrier[judged]) ** 2) / np.mean(np.abs(remainder) ** 2))
+    return depth, model.frames[3].ingress, model.frames[4].ingress
+
+
+@pytest.mark.parametrize("seed, cp", [(seed, 0) for seed in range(4)]
+                         + [(seed, 192) for seed in range(4, 8)] + [(8, 64), (9, 640)])
+def test_offcentre_carrier_depth(seed, cp):
+    depth, before, first = depth_case(seed, cp)
+    print(f"data set {seed}, prefix {cp}: depth {depth:.1f} dB")
+    assert before == frozenset()
+    assert first in (frozenset([600]), frozenset([601]))
+    assert depth >= 26
 
 
 # floor

@@ -54,19 +54,19 @@ module ins_tracker
     end
   end
 
-  // NCO
-  logic [31:0] phase;
-  logic [31:0] freq;
-  logic [31:0] phase_next;
-  logic [9:0]  sin_index;
-  logic [9:0]  cos_index;
+  // NCO, with the phase kick of a trim added in the cycle its frequency step lands
+  logic [31:0]        phase;
+  logic [31:0]        freq;
+  logic signed [26:0] kick;
+  logic [31:0]        phase_next;
+  logic [9:0]         sin_index;
+  logic [9:0]         cos_index;
 
   always_comb begin
-    phase_next = phase;
     if (start) begin
       phase_next = in_valid ? {bin, 21'd0} : 32'd0;
-    end else if (in_valid) begin
-      phase_next = phase + freq;
+    end else begin
+      phase_next = phase + (in_valid ? freq : 32'd0) + {{5{kick[26]}}, kick};
     end
   end
 
@@ -311,21 +311,53 @@ module ins_tracker
     end
   end
 
+  // The step halves after the tracker's first 1536 trim points and again
+  // after 2048, so it pulls in fast and then wanders little. Each trim also
+  // kicks the phase by 1024 steps, which damps the loop that the trim closes
+  // around the accumulator's lag.
+  logic [11:0] trim_count;
+  logic [15:0] step;
   logic [31:0] freq_up;
   logic [31:0] freq_down;
 
-  assign freq_up = freq + {16'd0, trim_step};
-  assign freq_down = freq - {16'd0, trim_step};
+  always_comb begin
+    if (trim_count[11]) begin
+      step = trim_step >> 2;
+    end else if (trim_count[10] && trim_count[9]) begin
+      step = trim_step >> 1;
+    end else begin
+      step = trim_step;
+    end
+  end
+
+  assign freq_up = freq + {16'd0, step};
+  assign freq_down = freq - {16'd0, step};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trim_count <= '0;
+    end else if (start_0) begin
+      trim_count <= '0;
+    end else if (trim && !trim_count[11]) begin
+      trim_count <= trim_count + 12'd1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       freq <= '0;
-    end else if (start) begin
-      freq <= {bin, 21'd0};
-    end else if (trim_up) begin
-      freq <= freq_up;
-    end else if (trim_down) begin
-      freq <= freq_down;
+      kick <= '0;
+    end else begin
+      kick <= '0;
+      if (start) begin
+        freq <= {bin, 21'd0};
+      end else if (trim_up) begin
+        freq <= freq_up;
+        kick <= $signed({1'b0, step, 10'd0});
+      end else if (trim_down) begin
+        freq <= freq_down;
+        kick <= -$signed({1'b0, step, 10'd0});
+      end
     end
   end
 

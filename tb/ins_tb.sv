@@ -979,6 +979,7 @@ module ins_tb;
       "workload": return "peak workload";
       "acquire": return "R2 R9 R10 D2 D4 tracker acquisition and ingress flags";
       "offcentre": return "R3 carrier off the bin centre";
+      "depth": return "R3 canceller depth, the specification's case";
       "floor": return "R1 D1 load step, floor from reset, silence then full load";
       "framing": return "R15 framing settings and early starts";
       "flush": return "R14 disable flush re-enable";
