@@ -1,7 +1,8 @@
 # Testbench runs in Poppy (make bench, or make bench-RUN for one run)
 
-BENCH_RUNS := workload acquire offcentre floor framing flush reset_traffic bist \
-              ring_tap reset_ring reset_min bist_tap
+BENCH_RUNS := workload acquire offcentre depth floor framing flush reset_traffic bist \
+              ring_tap reset_ring reset_min bist_tap reset_read reset_mbist fill_status \
+              trim_write
 BENCH_DIR ?= build/bench
 BENCH_SEED ?= 1
 BENCH_PERIOD_NS ?= 7.692
