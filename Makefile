@@ -2,6 +2,7 @@
 #
 #   make vectors      regenerate the bench cases from the reference model
 #   make model-test   self-tests of the reference model
+#   make depth-sets   the depth case over 400 data sets in the reference model
 #   make bench        bench runs in the project's simulator (tools/sim.mk)
 #   make signoff-bench  lock, design and bench checks of the sign-off tool
 #   make place        synthesis, floorplan, scan flop swap and placement
@@ -62,6 +63,11 @@ vectors-check:
 
 model-test:
 	$(PYTHON) -m pytest -q model/test_model.py
+
+# the specification's depth case over 200 data sets with each of two prefixes
+.PHONY: depth-sets
+depth-sets:
+	$(PYTHON) model/depth_sets.py --sets 200 --prefixes 0,192
 
 signoff-bench:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench
