@@ -145,31 +145,39 @@ module ins_input
     window_last = window_now && (position_now == 11'd2047);
   end
 
+  // fill cycles left after this one
+  logic [11:0] drop_left_next;
+
+  always_comb begin
+    drop_left_next = drop_left;
+    if (stop) begin
+      drop_left_next = '0;
+    end else if (early) begin
+      drop_left_next = in_window ? {1'b0, 11'd2047 - position} : 12'd2047;
+    end else if (drop_left != '0) begin
+      drop_left_next = drop_left - 12'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_left <= '0;
+    end else begin
+      drop_left <= drop_left_next;
+    end
+  end
+
   // framing counters
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_open <= 1'b0;
       in_window <= 1'b0;
       position <= '0;
-      drop_left <= '0;
-    end else if (stop) begin
+    end else if (stop || early) begin
       frame_open <= 1'b0;
       in_window <= 1'b0;
       position <= '0;
-      drop_left <= '0;
-    end else if (early) begin
-      frame_open <= 1'b0;
-      in_window <= 1'b0;
-      position <= '0;
-      if (in_window) begin
-        drop_left <= {1'b0, 11'd2047 - position};
-      end else begin
-        drop_left <= 12'd2047;
-      end
     end else begin
-      if (drop_left != '0) begin
-        drop_left <= drop_left - 12'd1;
-      end
       if (in_frame) begin
         frame_open <= !window_last;
         if (prefix_last) begin
@@ -245,7 +253,7 @@ module ins_input
       end else if (start) begin
         synced <= 1'b1;
       end
-      accepting <= (mode_next == RUNNING) && !early && (drop_left <= 12'd1);
+      accepting <= (mode_next == RUNNING) && (drop_left_next == '0);
       idle <= (mode_next == STOPPED) && !cfg_enable;
     end
   end

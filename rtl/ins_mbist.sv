@@ -159,10 +159,12 @@ module ins_mbist
 
   // The collars' fail bits keep their value through a core reset and are
   // X from power-up until a test clears them. They count for the status
-  // register only once this core reset has seen a test's clear land, which
-  // is in the cycle that the march enters.
+  // register only from the cycle that a started test's clear has landed,
+  // which is when the march begins, until the next start or core reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      fails_valid <= 1'b0;
+    end else if (start) begin
       fails_valid <= 1'b0;
     end else if (state == MB_ENTER) begin
       fails_valid <= 1'b1;

@@ -1,7 +1,8 @@
 // Core register file.
 // The ring node's request is synchronized into the core clock. An access is
 // done once per rising request, and only after the request has been seen low
-// since reset; the acknowledge and read data then stay until the request falls.
+// since reset; the acknowledge then stays until the request falls, and the
+// read data, which has no reset, until the next access.
 module ins_regs
   import ins_pkg::*;
 (
