@@ -153,8 +153,12 @@ Frequency trim
   loop lags the carrier in proportion. The full step pulls ``f`` in by up to
   three quarters of a bin at ``TRIM_STEP`` = 1024, the smaller steps then
   hold it close, and the kick damps the loop that the trim closes around
-  the accumulator's lag. The trim sits outside the
-  9-cycle loop. ``TRIM_STEP`` = 0 turns it off.
+  the accumulator's lag. A carrier that is weaker than the depth case's, or
+  that drifts, may not be pulled in by the end of the full step, and the
+  smaller steps then finish slowly. A carrier 6 dB weaker than the case's is
+  cancelled by about 11 dB in the case's frames, against about 22 dB with a
+  fixed step (run r24). The trim sits outside the 9-cycle loop.
+  ``TRIM_STEP`` = 0 turns it off.
 
 Start and retire
   Trackers change only in the cycle of a frame start (the symbol start
