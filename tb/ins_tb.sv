@@ -141,11 +141,14 @@ module ins_tb;
   real watchdog_ns = 20.0e6;
 
   // clocks, each with its own phase
+  // clk and ring_clk stay low while clocks_stopped is set
+  bit clocks_stopped = 1'b0;
+
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period));
     #1.3;
     forever begin
-      clk = 1'b1;
+      clk = !clocks_stopped;
       #(clk_period / 2.0);
       clk = 1'b0;
       #(clk_period / 2.0);
@@ -155,7 +158,7 @@ module ins_tb;
   initial begin
     #13.7;
     forever begin
-      ring_clk = 1'b1;
+      ring_clk = !clocks_stopped;
       #(RING_PERIOD / 2.0);
       ring_clk = 1'b0;
       #(RING_PERIOD / 2.0);
@@ -174,10 +177,13 @@ module ins_tb;
 
   longint clk_count = 0;
   longint ring_count = 0;
+  longint tck_count = 0;
 
   always @(posedge clk) clk_count <= clk_count + 1;
 
   always @(posedge ring_clk) ring_count <= ring_count + 1;
+
+  always @(posedge tck) tck_count <= tck_count + 1;
 
   // results
   int errors = 0;
@@ -1172,6 +1178,163 @@ module ins_tb;
     end
   endtask
 
+  // ring node and register file on tck in scan mode
+  localparam int SCAN_TIMEOUT = 40;
+  localparam int SCAN_SETTLE = 8;
+
+  bit scan_watch = 1'b0;
+  longint scan_cycle [$];
+  logic [15:0] scan_word [$];
+
+  always @(negedge tck) begin
+    if (scan_watch) begin
+      if (ring_rst_n === 1'b1 && $isunknown(ring_out_valid)) begin
+        fail("ring_out_valid unknown in scan mode");
+      end else if (ring_out_valid === 1'b1) begin
+        scan_cycle.push_back(tck_count);
+        scan_word.push_back(ring_out_data);
+      end
+    end
+  end
+
+  function automatic void scan_check_empty(input string what);
+    if (scan_word.size() != 0) begin
+      fail($sformatf("scan mode, %s: %0d words on ring_out that no packet explains", what, scan_word.size()));
+      scan_cycle.delete();
+      scan_word.delete();
+    end
+  endfunction
+
+  task automatic scan_send(input logic [15:0] header, input logic [15:0] data, output longint sent);
+    @(negedge tck);
+    ring_in_valid = 1'b1;
+    ring_in_data = header;
+    sent = tck_count;
+    @(negedge tck);
+    ring_in_data = data;
+    @(negedge tck);
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+  endtask
+
+  // Sends a packet on tck and checks the packet that leaves for it. A request
+  // for this node is answered within SCAN_TIMEOUT cycles, and any other
+  // packet leaves exactly two cycles after it arrived.
+  task automatic scan_packet(input string what, input logic [15:0] header, input logic [15:0] data,
+                             input logic [15:0] header_out, input logic [15:0] data_out);
+    bit own;
+    longint sent;
+    longint header_cycle;
+    longint data_cycle;
+    logic [15:0] header_seen;
+    logic [15:0] data_seen;
+    int waited;
+    own = (header[15:14] == KIND_READ || header[15:14] == KIND_WRITE) && header[13:8] == 6'd0;
+
+    // A response can leave before the core's acknowledge is low again, and
+    // the node refuses a new request until it is.
+    if (own) begin
+      repeat (SCAN_SETTLE) begin
+        @(negedge tck);
+      end
+    end
+    scan_check_empty(what);
+    scan_send(header, data, sent);
+
+    waited = 0;
+    while (scan_word.size() < 2 && waited < SCAN_TIMEOUT) begin
+      @(posedge tck);
+      waited++;
+    end
+    if (scan_word.size() < 2) begin
+      fail($sformatf("scan mode, %s: %0d words on ring_out in %0d cycles, expected %04h %04h", what,
+                     scan_word.size(), SCAN_TIMEOUT, header_out, data_out));
+      scan_cycle.delete();
+      scan_word.delete();
+      return;
+    end
+    header_cycle = scan_cycle.pop_front();
+    header_seen = scan_word.pop_front();
+    data_cycle = scan_cycle.pop_front();
+    data_seen = scan_word.pop_front();
+    if (header_seen !== header_out || data_seen !== data_out) begin
+      fail($sformatf("scan mode, %s: packet %04h %04h, expected %04h %04h", what, header_seen, data_seen,
+                     header_out, data_out));
+    end else if (data_cycle != header_cycle + 1 || header_cycle < sent + 2
+                 || header_cycle > sent + (own ? SCAN_TIMEOUT : 2)) begin
+      fail($sformatf("scan mode, %s: header %0d and data %0d cycles after the request", what,
+                     header_cycle - sent, data_cycle - sent));
+    end
+  endtask
+
+  task automatic scan_ring_pass(input bit clocks_on);
+    longint sent;
+    phase($sformatf("scan mode ring and register file on tck, clk and ring_clk %s",
+                    clocks_on ? "running" : "stopped"));
+    clocks_stopped = !clocks_on;
+
+    // both resets, asserted between tck edges
+    @(negedge tck);
+    #(TCK_PERIOD / 4.0);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (2) begin
+      @(negedge tck);
+    end
+    scan_send({KIND_READ, 6'd2, 8'h21}, 16'h5A5A, sent);
+    repeat (2) begin
+      @(negedge tck);
+    end
+
+    // Scan mode bypasses the ring reset synchronizer, so a packet sent one
+    // idle cycle after the release must already be forwarded.
+    ring_rst_n = 1'b1;
+    scan_packet("forward after ring reset", {KIND_READ, 6'd3, 8'h21}, 16'h5A5A, {KIND_READ, 6'd2, 8'h21},
+                16'h5A5A);
+    scan_packet("forward response", {KIND_RESPONSE, 6'd1, 8'h0B}, 16'h1234, {KIND_RESPONSE, 6'd1, 8'h0B}, 16'h1234);
+    scan_packet("read ID, core in reset", {KIND_READ, 6'd0, REG_ID}, 16'h0000, {KIND_RESPONSE, 6'd0, REG_ID},
+                16'h0000);
+
+    // register accesses
+    rst_n = 1'b1;
+    scan_packet("read ID", {KIND_READ, 6'd0, REG_ID}, 16'h0000, {KIND_RESPONSE, 6'd1, REG_ID}, BLOCK_ID);
+    scan_packet("read GUARD", {KIND_READ, 6'd0, REG_GUARD}, 16'h0000, {KIND_RESPONSE, 6'd1, REG_GUARD},
+                reset_value(REG_GUARD));
+    scan_packet("write GUARD", {KIND_WRITE, 6'd0, REG_GUARD}, 16'h00A5, {KIND_RESPONSE, 6'd1, REG_GUARD}, 16'h00A5);
+    scan_packet("read GUARD back", {KIND_READ, 6'd0, REG_GUARD}, 16'h0000, {KIND_RESPONSE, 6'd1, REG_GUARD},
+                16'h00A5);
+    scan_packet("forward write", {KIND_WRITE, 6'd1, 8'h05}, 16'hC3C3, {KIND_WRITE, 6'd0, 8'h05}, 16'hC3C3);
+
+    repeat (SCAN_SETTLE) begin
+      @(negedge tck);
+    end
+    scan_check_empty("after the last packet");
+  endtask
+
+  // The ring monitor samples on ring_clk, so it rests while the node runs on
+  // tck. The TAP is held in reset.
+  task automatic run_scan_ring();
+    ring_watch = 1'b0;
+    scan_watch = 1'b1;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    trst_n = 1'b0;
+    scan_mode = 1'b1;
+    scan_ring_pass(1'b0);
+    scan_ring_pass(1'b1);
+
+    // back to functional mode through a full reset
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    scan_mode = 1'b0;
+    scan_watch = 1'b0;
+    pulse_resets_minimum(HIT_ALL);
+    ring_watch = 1'b1;
+    tap_init();
+    wait_sweep_done();
+    reg_check(REG_GUARD, reset_value(REG_GUARD));
+  endtask
+
   // ring_tap: register map, ring packets and TAP
   task automatic run_ring_tap();
     logic [15:0] value;
@@ -1352,6 +1515,7 @@ module ins_tb;
     end
 
     run_ingress_flags();
+    run_scan_ring();
   endtask
 
   // Two carriers at bin centres, with the floor and thresholds at their reset
