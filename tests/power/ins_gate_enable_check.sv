@@ -69,6 +69,7 @@ module ins_gate_enable_check #(
   bit may_next = 1'b1;
   bit pulsed = 1'b0;
   bit pulse_unknown = 1'b0;
+  bit scan_sampled = 1'b0;
 
   // Values are read at the clock edge, before the flops behind it update,
   // which is what the gate's latch holds during the high phase.
@@ -100,6 +101,7 @@ module ins_gate_enable_check #(
       must_now = 1'b1;
       may_now = 1'b1;
     end
+    scan_sampled = ins_gate_enable::scan_mode;
   end
 
   always @(gclk) begin
@@ -110,8 +112,12 @@ module ins_gate_enable_check #(
     end
   end
 
+  // The checks hold for the functional clock. While scan_mode is 1, and in
+  // the cycles where it changes, the root mux puts tck on the gates and the
+  // switch can drop an edge, so those cycles are not judged.
   always @(negedge clk) begin
-    if (checking && !pulse_unknown) begin
+    if (scan_sampled || ins_gate_enable::scan_mode) begin
+    end else if (checking && !pulse_unknown) begin
       if (pulsed) begin
         open_cycles++;
       end else begin
