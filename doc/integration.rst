@@ -10,12 +10,73 @@ flat hard block on IHP SG13G2, 5600 x 1400 um, with 19 SRAM macros inside.
 
 These notes give what the chip around the block must provide and what the
 hand-off views hold. The ports and registers are in the interface
-specification. The current hand-off is release 2.1, which is release 2.0
-with ECO 2 on its metal and via layers. Release 2.0's layout is built from
-synthesis by the committed flow and ECO 2 on its final database, the views
-were written from both by ``make views`` and ``make eco2-views``, and both
-were signed off in the release run r22. A figure that comes from an earlier
-layout names its run.
+specification. The current hand-off is release 2.2, a full-layer layout
+built from synthesis by the committed flow, with its views written by
+``make views`` and signed off in the release run r25. A figure that comes
+from an earlier layout names its run.
+
+Release 2.2
+===========
+
+Release 2.2 mends four faults of 2.1's RTL, so the netlist, placement,
+clock trees and every mask are new. Every signal pin stands where release
+1.1's LEF has it, and the outline, pins, supply straps and obstructions are
+unchanged (``make lef-compare``).
+
+The chip sees these changes in function (interface specification):
+
+* A register read that meets ``rst_n`` comes back accepted with the
+  register's value or not accepted with data 0, never accepted with 0.
+* ``STATUS.accepting`` reads 0 during a framing fill.
+* After a core reset, MBIST_STATUS shows a finished test's fail bits for as
+  long as it shows done.
+* ``TRIM_STEP`` is the step of a tracker's first 1536 trim points; the step
+  then halves twice and each trim kicks the NCO phase. Software that set
+  ``TRIM_STEP`` for 2.1 keeps its setting; a carrier at the design
+  specification's depth case is cancelled by about 31 dB at the median in
+  place of 27, and a carrier 6 dB weaker than that by about 11 in place of
+  22 (design specification, "Frequency trim").
+
+And these in the views:
+
+* The timing models have new figures throughout. Against 2.1's functional
+  models, clock to output moves by -0.97 to +0.20 ns at the slow corner
+  (-0.68 to +0.06 at the fast), output transitions by -0.95 to +1.20 ns
+  (``out_i[12]`` the largest rise), input setup by -0.47 to +1.31 ns
+  (``trst_n`` and ``tdi``, whose budgets are a tck half period) and input
+  hold by -0.76 to +0.35 ns. The clock insertion delays fall by up to
+  0.45 ns at the slow corner (table below), so the chip's own trees must be
+  balanced again against the new models.
+* In shift mode the three resets are ``tck`` inputs with a setup and a hold
+  check in the models, as in 2.1's shift models; the functional models
+  keep the asynchronous bound.
+* The LEF's antenna figures differ from 2.1's on 149 of the 157 pins that
+  carry them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - insertion, slow corner (ns)
+     - release 2.0 and 2.1
+     - release 2.2
+   * - ``clk``
+     - 2.434 to 2.992
+     - 2.252 to 2.796
+   * - ``ring_clk``
+     - 1.507 to 1.563
+     - 1.418 to 1.462
+   * - ``tck``
+     - 3.383 to 3.544
+     - 3.050 to 3.188
+   * - ``tck_core`` (scan mode)
+     - 3.390 to 3.958
+     - 3.033 to 3.586
+   * - ``tck_ring`` (scan mode)
+     - 3.735 to 3.848
+     - 3.288 to 3.362
+
+The power at the peak workload is 348.42 mW (352.49 in 2.0 and 2.1), and
+the static drop at the peak 0.527% on VDD and 0.540% on VSS (r25).
 
 Release 2.1
 ===========
@@ -36,11 +97,11 @@ The chip sees these changes:
   patterns must change the resets only in the window that the interface
   specification gives, as ``scan_en`` does.
 * The functional timing models are those of 2.0 to the last digit, and the
-  LEF equals 2.0's, antenna figures included (``make lef-compare`` with
-  ``LEF_REFERENCE=views/ins.lef``).
+  LEF equals 2.0's, antenna figures included (``make lef-compare`` at
+  27f3afd with ``LEF_REFERENCE=views/ins.lef``).
 * Eight masks change: Via1 to Via4 and Metal2 to Metal5, with their fill.
   Every other layer of the merged GDS equals 2.0's shape for shape
-  (``make eco2-compare``).
+  (``make eco2-compare`` at 27f3afd).
 
 Nothing else changes for the chip: power, drop, leakage and the clock trees
 are those of 2.0 within the release run's figures (r22).

@@ -2,6 +2,53 @@
 Releases
 ========
 
+Release 2.2
+===========
+
+Release 2.2 mends four faults of 2.1's RTL that simulation at its ports
+showed, and is laid out anew from synthesis (run r24):
+
+* A register read that met ``rst_n`` could come back accepted with data 0.
+  The register file's read data and the memory test's fail bits now have
+  no reset, and ``STATUS.bist_failed`` takes the fail bits only once a
+  test's clear has landed since the last core reset.
+* ``STATUS.accepting`` read 1 during a framing fill.
+* Writing ``TRIM_INTERVAL`` to 0 while a tracker trimmed could make one trim
+  use a stale ``P``.
+* The canceller missed the specification's depth case on about a third of
+  the data sets. The trim step now halves after a tracker's first 1536 and
+  2048 trim points, and each trim kicks the NCO phase.
+
+Each fault has a test that fails on 2.1's RTL and passes on 2.2's. The
+constraints now hold ECO 2's shift timing of the resets, so the flow
+repairs their removal in scan shift, and no spare cell is used. Every pin
+stands where release 1.1's LEF has it. It was made at commit 0041d6d.
+Its release run, r25 (runs/r25_release.rst), started from a clean checkout
+of that commit beside the locked files, with an empty build folder, alone
+on the machine, and ``make signoff SIGNOFF_ARGS=--release`` gave
+``SIGNOFF PASS`` (31 passed) with the power goal met; the project's own checks passed.
+
+The chip sees the four changes of function, new timing models and masks,
+and new clock insertion delays (doc/integration.rst). The views of 2.2 are
+in views/, and the release run's record lists them with their sizes and
+SHA-256. ECO 2's stage, patch, sign-off configuration and 2.1's views stay
+in the tree and run at 27f3afd (eco/README.rst).
+
+Known weaknesses of 2.2
+-----------------------
+
+* In the reference model, 4 of 900 data sets of the depth case without a
+  prefix fall short of 26 dB, the least at 24.8 dB; ``make depth-sets``
+  fails on one of its 400 sets, listed in signoff/pending (r24).
+* Carriers weaker than the depth case's, or drifting, are cancelled worse
+  than in 2.1: one 6 dB weaker by about 11 dB in place of 22 (r24).
+* The five new bench runs are outside the sign-off tool's bench of twelve
+  runs, so its mutant and coverage checks do not run them (r24).
+* The kit's extra DRC rules and the edge clearances were not run on 2.2's
+  GDS.
+* 2.1's weaknesses stand, but for ECO 2's patch and the scan-mode ring test
+  on the RTL only.
+
 Release 2.1
 ===========
 
@@ -30,12 +77,12 @@ masks, and nothing else (doc/integration.rst). The tester must change the
 resets in scan mode only in the window that the interface specification
 gives.
 
-The views of 2.1 are in views/eco2/ (``make eco2-views``, ``make
-eco2-views-update``). Releases 2.0 and 2.1 are rebuilt together from the
-2.1 release commit with ``make signoff SIGNOFF_ARGS=--release``: it builds
-2.0 from synthesis, signs it off with its own checks, then builds ECO 2 on
-its final database and signs that off with signoff/ins_eco2.toml. The next
-full-layer release takes eco/eco2_constraints.patch into constraints/.
+The views of 2.1 are in views/eco2/. Releases 2.0 and 2.1 are rebuilt
+together from the 2.1 release commit 27f3afd with ``make signoff
+SIGNOFF_ARGS=--release``: it builds 2.0 from synthesis, signs it off with
+its own checks, then builds ECO 2 on its final database and signs that off
+with signoff/ins_eco2.toml. Release 2.2 took eco/eco2_constraints.patch into
+constraints/.
 
 Known weaknesses of 2.1
 -----------------------
@@ -75,8 +122,9 @@ checks; the LEF differs only in the antenna figures of 153 pins. The timing
 models change by up to 1.7 ns at the slow corner, within the
 specification's port budgets (doc/integration.rst).
 
-The views of 2.0 are in views/ (``make views``, ``make views-update``), and
-the release run's record lists them with their sizes and SHA-256. Release
+The views of 2.0 were in views/ (``make views``, ``make views-update``)
+up to the 2.1 release commit, and the release run's record lists them with
+their sizes and SHA-256. Release
 1.1's LEF stays as views/release_1.1/ins.lef for the comparison. Releases
 1.0 and 1.1 are rebuilt from fc069ce with ``make signoff
 SIGNOFF_ARGS=--release`` (README).

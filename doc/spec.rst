@@ -568,12 +568,12 @@ Path exceptions
 
 Every exception in the constraints is a bound of ``set_max_delay
 -ignore_clock_latency`` paired with a ``set_false_path -hold`` over the same
-paths. The resets have one pair for each port, and the crossings one pair for
-each direction between two clocks. There are no multicycle paths and no clock
-groups. The table gives the endpoints that each pair covers on the layout
-of release 2.0 (``make exceptions-report`` on the layout of run r19), as the
-timer finds them in each mode (``tck`` stands for ``tck``,
-``tck_core`` and ``tck_ring`` in ``shift`` mode).
+paths. The resets have one pair for each port outside ``shift`` mode, and
+the crossings one pair for each direction between two clocks. There are no
+multicycle paths and no clock groups. The table gives the endpoints that
+each pair covers on the layout of release 2.2 (``make exceptions-report`` on
+the layout of run r25), as the timer finds them in each mode (``tck`` stands
+for ``tck``, ``tck_core`` and ``tck_ring`` in ``shift`` mode).
 
 .. list-table::
    :header-rows: 1
@@ -585,34 +585,32 @@ timer finds them in each mode (``tck`` stands for ``tck``,
      - endpoints
    * - ``rst_n``
      - 3
-     - 17,745
+     - 0
      - 3
      - its two synchronizer flops and the bypass mux input, which
-       ``scan_mode`` = 0 deselects. In ``shift`` mode the reset pins of the
-       17,703 core flops, 41 clock gate enables and the ring node's
-       synchronizer of the core reset state.
+       ``scan_mode`` = 0 deselects
    * - ``ring_rst_n``
      - 3
-     - 141
+     - 0
      - 3
-     - as ``rst_n``. In ``shift`` mode the reset pins of the ring node.
+     - as ``rst_n``
    * - ``trst_n``
      - 3
-     - 56
+     - 0
      - 3
-     - as ``rst_n``. In ``shift`` mode the reset pins of the TAP.
+     - as ``rst_n``
    * - ``clk``, ``ring_clk``
-     - 56
+     - 47
      - 0
-     - 56
+     - 47
      - 2 synchronizer first stages, the 16 flops that take the held read
-       data, 38 scan data pins
+       data, 29 scan data pins
    * - ``ring_clk``, ``clk``
-     - 250
+     - 241
      - 0
-     - 250
+     - 241
      - 1 synchronizer first stage, the 211 register file flops that take the
-       held address, write data and write bit, 38 scan data pins
+       held address, write data and write bit, 29 scan data pins
    * - ``clk``, ``tck``
      - 40
      - 34
@@ -655,78 +653,42 @@ simulator (tb/ins_rtl_probes.sv), and fails a run in which a synchronizer
 saw no release. A copy of the synchronizer that releases at the first edge
 failed the ``ring_tap`` run with this probe alone.
 
-Over the three modes the timer checks 185,659 endpoints, and 18,802 of them
-are under an exception (372 each in ``func`` and ``bist``, 18,058 in
-``shift``). Summed over each exception's own selection they are 73,376, in
-this report and in sign-off's record (r19) alike. The 17,745 endpoints of
-``rst_n`` in ``shift`` mode are counted four times there: the port's input
-delay is given on ``clk``, so the crossing pair from ``clk`` to ``tck``
-selects them too, although the port's own pair takes precedence.
+Over the three modes the timer checks 186,264 endpoints, and 824 of them
+are under an exception (354 each in ``func`` and ``bist``, 116 in
+``shift``). Summed over each exception's own selection they are 1,648, in
+this report and in sign-off's record (r25) alike.
 
 In ``shift`` mode the reset ports reach every flop of their domain on
-``tck``. Release 2.0's constraints give them only the bound of half a
-``tck`` period, with no removal check. ``make exceptions-report`` times them as the
-tester drives them: it lifts the bound and the hold cut and gives each port
-the budget of the other ``tck`` inputs (0 to 25 ns after the mean ``tck``
-arrival), and fails if recovery or removal is missed at any corner. On the
-2.0 layout recovery is met everywhere, but removal is missed at the first
-stage of the core and ring reset synchronizers at the typical and fast
-corners, so the target fails there. The router's antenna diodes on the reset
-nets end paths in the timer but hold nothing, so they are not counted.
+``tck``, and the tester drives them like ``scan_en``, from the ``tck`` edge
+to half a period after it. The constraints time them so, with no bound and
+no hold cut, and both the flow and sign-off check their recovery and
+removal at every flop. ``make exceptions-report`` also holds the removal to
+the 0.05 ns margin of every other hold check and fails if it is missed at
+any corner. The router's antenna diodes on the reset nets end paths in the
+timer but hold nothing, so they are not counted. On the layout of r25:
 
 .. list-table::
    :header-rows: 1
 
    * - port
-     - reset pins
+     - endpoints in ``shift``
      - least recovery slack (slow)
-     - least removal slack (fast)
+     - least removal slack (slow, typical, fast)
+     - endpoint of the least removal slack
    * - ``rst_n``
-     - 17,703
-     - 17.45 ns
-     - -0.052 ns
+     - 17,745
+     - 17.26 ns
+     - 0.391, 0.240, 0.163 ns
+     - ``u_core_reset_sync.stage[0]``
    * - ``ring_rst_n``
      - 141
-     - 19.62 ns
-     - -0.086 ns
-   * - ``trst_n``
-     - 56
-     - 19.42 ns
-     - 0.653 ns
-
-``rst_n`` misses removal only at ``u_core_reset_sync.stage[0]``, by 45 ps
-at the typical and 52 ps at the fast corner, and meets it there with 3 ps
-at the slow corner. ``ring_rst_n`` misses it at one flop at the typical
-corner and two at the fast corner, the worst at
-``u_ring_reset_sync.stage[0]`` (34 ps typical, 86 ps fast, met with 82 ps
-at the slow corner). The 42 other endpoints of ``rst_n`` (clock
-gate enables and the ring node's synchronizer input) meet setup and hold
-with 0.468 ns or more.
-
-Release 2.1 (ECO 2) puts spare buffers on the two failing branches, and its
-constraints (eco/eco2_constraints.patch on a copy of 2.0's) time the resets
-in ``shift`` mode exactly as the report does, with no bound and no hold cut,
-so that sign-off checks their recovery and removal too. The report then
-also holds the resets' removal to the 0.05 ns margin of every other hold
-check. On the 2.1 layout the resets' lines leave the exception counts of
-``shift`` mode, which fall to 116 endpoints under an exception (232 summed
-over the selections; 860 and 1,720 over the three modes), and every removal
-meets the margin (r21):
-
-.. list-table::
-   :header-rows: 1
-
-   * - port
-     - least removal slack, 2.1 (slow, typical, fast)
-     - endpoint at the fast corner
-   * - ``rst_n``
-     - 0.630, 0.327, 0.184 ns
-     - ``u_core_reset_sync.stage[1]``
-   * - ``ring_rst_n``
-     - 0.578, 0.272, 0.105 ns
+     - 18.97 ns
+     - 1.459, 0.820, 0.468 ns
      - ``u_ring_reset_sync.stage[1]``
    * - ``trst_n``
-     - 1.830, 1.086, 0.653 ns
+     - 56
+     - 19.38 ns
+     - 2.639, 1.515, 0.899 ns
      - ``u_tap_reset_sync.stage[0]``
 
 Sizing
@@ -735,9 +697,8 @@ Sizing
 The block was first planned at about 110,000 cells. That was an estimate made
 before the RTL existed, and the planned size is now the measured one: about
 129,000 cells with ``TRACKERS`` at 2, the least this specification allows.
-The RTL, unchanged since run r08, synthesizes to 129,148 cells, 19 of them
-SRAM macros, at the slow corner and 7.692 ns, the same netlist that run r08
-signed off.
+The RTL of release 2.2 synthesizes to 130,566 cells, 19 of them SRAM
+macros, at the slow corner and 7.692 ns (run r25).
 
 The table gives the cells of each unit from ``make synth-units`` on the same
 RTL. That run keeps each unit apart, so no logic is merged across their

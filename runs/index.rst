@@ -275,8 +275,30 @@ and router DRC count start with the first routed run.
      - 0
      - 
      - r23_drc_extra.rst
+   * - r24
+     - 0f77ac9
+     - RTL mends of 2.1's four faults and the new trim, bench and model
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r24_rtl_mends.rst
+   * - r25
+     - 0041d6d
+     - release 2.2 from a clean clone beside the lock, SIGNOFF PASS
+     - 159,226
+     - +0.181
+     - 0
+     - +0.109
+     - 0
+     - 0
+     - 2.47 cells, 7.84 die
+     - r25_release.rst
 
-runs/signoff.csv holds the figures of the record runs of r21, on release
-2.0's layout (``ins``) and on release 2.1's (``ins-eco2``), as the sign-off
-tool wrote them with ``--record``; it is generated and is renewed the same
-way. Release 1.1's rows (r15) stay at fc069ce.
+runs/signoff.csv holds the figures of the record run of r25 on release
+2.2's layout (``ins``), and those of r21 on release 2.1's (``ins-eco2``),
+as the sign-off tool wrote them with ``--record``; it is generated and is
+renewed the same way. Release 1.1's rows (r15) stay at fc069ce.

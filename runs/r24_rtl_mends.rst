@@ -1,6 +1,6 @@
-===========================================================
+============================================================
 r24: four RTL faults of release 2.1 mended, and the new trim
-===========================================================
+============================================================
 
 Simulation of release 2.1's RTL at its ports showed four faults: a read
 answered accepted with data 0 when ``rst_n`` fell during it (and a memory
