@@ -700,9 +700,12 @@ before the RTL existed, and the planned size is now the measured one: about
 The RTL of release 2.2 synthesizes to 130,566 cells, 19 of them SRAM
 macros, at the slow corner and 7.692 ns (run r25).
 
-The table gives the cells of each unit from ``make synth-units`` on the same
-RTL. That run keeps each unit apart, so no logic is merged across their
-edges, and the units add up to 130,298. The counts include the macros.
+The table gives the cells of each unit from ``make synth-units`` on release
+1.0's RTL (run r08), which synthesized to 129,148 cells as a whole. That run
+keeps each unit apart, so no logic is merged across their edges, and the
+units add up to 130,298. The counts include the macros. The RTL changes
+since then (release 2.0's clock gates, release 2.2's trim) add about 1,400
+cells to the whole.
 
 .. list-table::
    :header-rows: 1

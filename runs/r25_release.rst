@@ -138,6 +138,19 @@ check at 6.6 GB. The sign-off part took 88 minutes on 5 jobs, against 70
 for 2.0 in r22; the drop check (4,253 s) and the DRC (5,120 s) ended
 later than in r22.
 
+CI
+==
+
+``.ci/run`` on a clean clone of fe00944 with an empty home folder, alone on
+the machine, failed 2 of 17 steps in 1,142 s: the gate enable checks and
+their mutants' unmutated run, at the switch into scan mode that now ends
+``ring_tap`` ("shut early u_window.u_store_gate" at 679,654 ns, the clock
+mux switch dropping a gate edge while the resets were asserted). Commit
+16e3b38 leaves scan-mode cycles out of those checks, which judge the
+functional clock. On a clean clone of 72110f2 all 17 steps passed in
+1,334 s, the longest being the sign-off tool's layout checks (1,048 s), its
+RTL checks (906 s) and its early check (643 s).
+
 Not run
 =======
 
