@@ -26,7 +26,7 @@ unchanged (``make lef-compare``).
 The chip sees these changes in function (interface specification):
 
 * A register read that meets ``rst_n`` comes back accepted with the
-  register's value or not accepted with data 0, never accepted with 0.
+  register's value or not accepted with data 0.
 * ``STATUS.accepting`` reads 0 during a framing fill.
 * After a core reset, MBIST_STATUS shows a finished test's fail bits for as
   long as it shows done.
