@@ -34,7 +34,7 @@ The chip sees these changes in function (interface specification):
   then halves twice and each trim kicks the NCO phase. Software that set
   ``TRIM_STEP`` for 2.1 keeps its setting; a carrier at the design
   specification's depth case is cancelled by about 31 dB at the median in
-  place of 27, and a carrier 6 dB weaker than that by about 11 in place of
+  place of 27, and a carrier 6 dB weaker than that by about 12 in place of
   22 (design specification, "Frequency trim").
 
 And these in the views:

@@ -148,17 +148,17 @@ Frequency trim
   apart accumulate. A positive ``cross`` means the amplitude turns
   counter-clockwise, so the carrier lies above the NCO.
 
-  The sign of ``cross`` is mostly noise while the bin holds data, so a fixed
-  step lets ``f`` wander about the carrier's frequency, and the amplitude
-  loop lags the carrier in proportion. The full step pulls ``f`` in by up to
-  three quarters of a bin at ``TRIM_STEP`` = 1024, the smaller steps then
-  hold it close, and the kick damps the loop that the trim closes around
-  the accumulator's lag. A carrier that is weaker than the depth case's, or
-  that drifts, may not be pulled in by the end of the full step, and the
-  smaller steps then finish slowly. A carrier 6 dB weaker than the case's is
-  cancelled by about 11 dB in the case's frames, against about 22 dB with a
-  fixed step (run r24). The trim sits outside the 9-cycle loop.
-  ``TRIM_STEP`` = 0 turns it off.
+  The sign of ``cross`` is mostly noise while the bin holds data, so ``f``
+  wanders about the carrier's frequency by more the larger the step, and the
+  amplitude loop lags the carrier in proportion. The full step pulls ``f`` in
+  by up to three quarters of a bin at ``TRIM_STEP`` = 1024, the smaller
+  steps then hold it close, and the kick damps the loop that the trim closes
+  around the accumulator's lag. A carrier that is weaker than the depth
+  case's, or that drifts, may not be pulled in by the end of the full step,
+  and the smaller steps then finish slowly: a carrier 6 dB weaker than the
+  case's is cancelled by about 12 dB in the case's frames, and one 3 dB
+  weaker by about 23 dB (medians over 48 data sets, run r26). The trim sits
+  outside the 9-cycle loop. ``TRIM_STEP`` = 0 turns it off.
 
 Start and retire
   Trackers change only in the cycle of a frame start (the symbol start

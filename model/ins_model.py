@@ -335,6 +335,24 @@ class Canceller:
         self.mu = 9
         self.trim_step = 0
         self.trim_interval = 8
+        # called for each valid sample of each active tracker with the
+        # tracker, e, c and A; model/depth_study.py uses it, the block has none
+        self.sample_hook = None
+
+    def trim_rule(self, tracker, cross):
+        """Frequency step and phase kick of a trim point, from the sign of
+        cross and the number of trim points the tracker has passed since its
+        start (tracker.trim_count). The step halves after the tracker's first
+        1536 trim points and again after 2048. Each trim also moves the phase
+        by 1024 steps, which damps the loop that the trim closes around the
+        accumulator's lag. model/depth_study.py puts other rules here."""
+        trims = tracker.trim_count
+        step = self.trim_step >> (2 if trims >= TRIM_SECOND else 1 if trims >= TRIM_FIRST else 0)
+        if cross > 0:
+            return step, step << 10
+        if cross < 0:
+            return -step, -(step << 10)
+        return 0, 0
 
     def release_all(self):
         for tracker in self.trackers:
@@ -382,6 +400,8 @@ class Canceller:
         # error product, delayed accumulate, trim and NCO
         for tracker, (c_i, c_q, amp_i, amp_q, kick) in zip(live, rebuilt):
             if valid:
+                if self.sample_hook is not None:
+                    self.sample_hook(tracker, e_i, e_q, c_i, c_q, amp_i, amp_q)
                 tracker.pending_i[slot_now] = (e_i * c_i + e_q * c_q) >> mu
                 tracker.pending_q[slot_now] = (e_q * c_i - e_i * c_q) >> mu
                 tracker.count = (tracker.count + 1) & 0xFFFF
@@ -389,17 +409,10 @@ class Canceller:
                     cross = tracker.last_i * amp_q - tracker.last_q * amp_i
                     tracker.last_i = amp_i
                     tracker.last_q = amp_q
-                    # The step halves after the tracker's first 1536 trim
-                    # points and again after 2048. Each trim also moves the
-                    # phase by 1024 steps, which damps the loop that the trim
-                    # closes around the accumulator's lag.
-                    trims = tracker.trim_count
-                    step = self.trim_step >> (2 if trims >= TRIM_SECOND else 1 if trims >= TRIM_FIRST else 0)
-                    tracker.trim_count = min(trims + 1, TRIM_SECOND)
-                    if cross > 0:
-                        tracker.trims.append((t + 4, step, step << 10))
-                    elif cross < 0:
-                        tracker.trims.append((t + 4, -step, -(step << 10)))
+                    step, phase_step = self.trim_rule(tracker, cross)
+                    tracker.trim_count = min(tracker.trim_count + 1, 0xFFFF)
+                    if step or phase_step:
+                        tracker.trims.append((t + 4, step, phase_step))
                 tracker.phase = (tracker.phase + tracker.freq) & 0xFFFFFFFF
             else:
                 tracker.pending_i[slot_now] = 0
