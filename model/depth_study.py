@@ -33,6 +33,9 @@ Rules:
               second change; then no more trims
   frame-sums+ the same, then trims of TRIM_STEP >> 4 by the specification's
               sign rule with kicks of 2048 times the step
+  frame-track the same as frame-sums, then every 1024 samples the slope of
+              the last sixteen sums, with the changes made corrected for,
+              and half the change it asks for, with a kick of 2048 times it
   fixedN      the word N steps from the carrier's from the first trim
               point on, and no trims (the detector study)
   estimate    the specification's trim up to trim point 2560 (frame 10),
@@ -107,43 +110,61 @@ class FrameSumRule:
     lag as the amplitude does. Sums of 512 valid samples from the tracker's
     start; the turn between the first two pairs of sums sets the word at
     sample 2048; at sample 10240 the slope of all twenty sums' phases, each
-    corrected for the first change, sets it again, with a kick of 2048 times
-    the second change."""
+    corrected for the changes made since the start, sets it again, with a
+    kick of 2048 times the change. Then, with tail, trims by the sign rule
+    of TRIM_STEP >> 4; with track, every 1024 samples half the change that
+    the slope of the last sixteen sums asks for."""
 
-    def __init__(self, tail=False, segment=512, first=2048, last=10240):
+    def __init__(self, tail=False, track=False, segment=512, first=2048, last=10240, every=1024, window=16):
         self.tail = tail
+        self.track = track
         self.segment = segment
         self.first = first
         self.last = last
+        self.every = every
+        self.window = window
         self.state = {}
+
+    def slope_change(self, state, sums, count):
+        """Change of word that the slope of the given sums asks for."""
+        first_index = len(state["sums"]) - len(sums)
+        centres = (first_index + np.arange(len(sums)) + 0.5) * self.segment
+        phases = np.angle(np.array(sums) * np.conj(sums[0]))
+        for when, change, kick in state["changes"]:
+            later = centres > when
+            phases[later] += (change * (centres[later] - when) + kick) * 2 * np.pi / 2 ** 32
+        phases = np.unwrap(phases)
+        slope = np.polyfit(centres, phases, 1)[0]
+        return int(round(slope / STEP_RAD * 1024)) - sum(change for _, change, _ in state["changes"])
 
     def sample(self, tracker, e_i, e_q, c_i, c_q, amp_i, amp_q):
         if tracker.count == 0 or id(tracker) not in self.state:
-            self.state[id(tracker)] = {"count": 0, "sums": [], "change": 0}
+            self.state[id(tracker)] = {"count": 0, "sums": [], "changes": []}
         state = self.state[id(tracker)]
         count = state["count"]
         state["count"] = count + 1
-        if count >= self.last:
+        if count >= self.last and not self.track:
             return
         turned = complex(e_i * c_i + e_q * c_q, e_q * c_i - e_i * c_q) / 32768.0 + complex(amp_i, amp_q)
         sums = state["sums"]
         if count % self.segment == 0:
             sums.append(0j)
         sums[-1] += turned
-        if count == self.first - 1:
+        done = count + 1
+        if done == self.first:
             half = len(sums) // 2
             turn = np.angle(sum(sums[half:]) * np.conj(sum(sums[:half]))) / (self.first / 2)
-            state["change"] = int(round(turn / STEP_RAD * 1024))
-            state["jump"] = (state["change"], 0)
-        if count == self.last - 1:
-            centres = (np.arange(len(sums)) + 0.5) * self.segment
-            phases = np.angle(np.array(sums) * np.conj(sums[0]))
-            later = centres > self.first
-            phases[later] += state["change"] * STEP_RAD / 1024 * (centres[later] - self.first)
-            phases = np.unwrap(phases)
-            slope = np.polyfit(centres, phases, 1)[0]
-            step = int(round(slope / STEP_RAD * 1024)) - state["change"]
-            state["jump"] = (step, step * 2048)
+            change = int(round(turn / STEP_RAD * 1024))
+            state["changes"].append((done, change, 0))
+            state["jump"] = (change, 0)
+        elif done == self.last:
+            change = self.slope_change(state, sums, done)
+            state["changes"].append((done, change, change * 2048))
+            state["jump"] = (change, change * 2048)
+        elif self.track and done > self.last and (done - self.last) % self.every == 0:
+            change = int(round(self.slope_change(state, sums[-self.window:], done) / 2))
+            state["changes"].append((done, change, change * 2048))
+            state["jump"] = (change, change * 2048)
 
     def __call__(self, canceller, tracker, cross):
         state = self.state.get(id(tracker))
@@ -220,6 +241,8 @@ def make_rule(name, samples, cp):
         return SetWordRule(2560, estimate_word(samples, cp))
     if name in ("frame-sums", "frame-sums+"):
         return FrameSumRule(tail=name.endswith("+"))
+    if name == "frame-track":
+        return FrameSumRule(track=True)
     raise ValueError(f"unknown rule {name}")
 
 
@@ -277,7 +300,8 @@ def run(pool, tasks):
 
 def study_rules(pool):
     print("Rules over the two groups of data sets (depth over frames 10 to 14, dB)")
-    for name in ("spec", "hold-a", "hold-b", "hold-c", "frame-sums", "frame-sums+", "exact", "estimate"):
+    for name in ("spec", "hold-a", "hold-b", "hold-c", "frame-sums", "frame-sums+", "frame-track", "exact",
+                 "estimate"):
         for label, sets in (("tuning", TUNING), ("fresh", FRESH)):
             results = run(pool, [(name, seed, cp, {}) for seed, cp in sets])
             print(summary(f"{name}, {label}", [r[3] for r in results]), flush=True)
@@ -319,7 +343,7 @@ def study_conditions(pool):
         ("TRIM_INTERVAL 1", {"interval": 1}),
         ("TRIM_INTERVAL 3", {"interval": 3}),
     ]
-    for name in ("spec", "hold-a", "hold-b", "hold-c", "frame-sums", "frame-sums+"):
+    for name in ("spec", "hold-a", "hold-b", "hold-c", "frame-sums", "frame-sums+", "frame-track"):
         cells = []
         for label, options in conditions:
             values = np.array([r[3] for r in run(pool, [(name, seed, 0, options) for seed in range(100, 148)])])
