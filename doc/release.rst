@@ -39,9 +39,11 @@ Known weaknesses of 2.2
 
 * In the reference model, 4 of 900 data sets of the depth case without a
   prefix fall short of 26 dB, the least at 24.8 dB; ``make depth-sets``
-  fails on one of its 400 sets, listed in signoff/pending (r24).
+  fails on one of its 400 sets, listed in signoff/pending (r24). 1 of a
+  second group of 1,100 falls short too, and no schedule of the sign trim
+  tried does better on it (r26).
 * Carriers weaker than the depth case's, or drifting, are cancelled worse
-  than in 2.1: one 6 dB weaker by about 11 dB in place of 22 (r24).
+  than in 2.1: one 6 dB weaker by about 12 dB in place of 22 (r24, r26).
 * The five new bench runs are outside the sign-off tool's bench of twelve
   runs, so its mutant and coverage checks do not run them (r24).
 * The kit's extra DRC rules and the edge clearances were not run on 2.2's
