@@ -36,6 +36,10 @@ Rules:
   frame-track the same as frame-sums, then every 1024 samples the slope of
               the last sixteen sums, with the changes made corrected for,
               and half the change it asks for, with a kick of 2048 times it
+  frame-track-int
+              frame-track in integers (FrameTrackIntRule): word widths of
+              a possible hardware, 16-bit angles, a correction by the NCO's
+              own phase, fixed-weight slopes
   fixedN      the word N steps from the carrier's from the first trim
               point on, and no trims (the detector study)
   estimate    the specification's trim up to trim point 2560 (frame 10),
@@ -179,6 +183,94 @@ class FrameSumRule:
         return 0, 0
 
 
+def angle16(value):
+    """Angle of a complex sum in units of 2^-16 turn (0 to 65535), as a
+    16-bit angle unit would give it."""
+    return int(round(np.arctan2(value.imag, value.real) * 65536 / (2 * np.pi))) % 65536
+
+
+def signed(value, bits):
+    value %= 1 << bits
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def divide(numerator, denominator):
+    """Integer division rounding halves up."""
+    return (numerator + denominator // 2) // denominator
+
+
+class FrameTrackIntRule:
+    """frame-track in integers: sums of (e c* >>> 15) + A, 16-bit angles,
+    phases kept in the NCO's 32-bit units and corrected by the NCO's own
+    phase against a word held at the bin centre, and slopes with fixed
+    weights and one division by a constant each."""
+
+    def __init__(self, segment=512, first=2048, last=10240, every=1024, window=16):
+        self.segment = segment
+        self.first = first
+        self.last = last
+        self.every = every
+        self.window = window
+        self.state = {}
+
+    def sample(self, tracker, e_i, e_q, c_i, c_q, amp_i, amp_q):
+        if tracker.count == 0 or id(tracker) not in self.state:
+            self.state[id(tracker)] = {"count": 0, "sum": 0, "halves": [], "phases": [], "middle": 0}
+        state = self.state[id(tracker)]
+        count = state["count"]
+        state["count"] = count + 1
+        start_word = (tracker.bin << 21) % 2 ** 32
+        turned = complex(((e_i * c_i + e_q * c_q) >> 15) + amp_i, ((e_q * c_i - e_i * c_q) >> 15) + amp_q)
+        if count % self.segment == 0:
+            state["sum"] = 0
+        state["sum"] += turned
+        if count % self.segment == self.segment // 2:
+            state["middle"] = (tracker.phase - start_word * count) % 2 ** 32
+        if count % self.segment == self.segment - 1:
+            phase = ((angle16(state["sum"]) << 16) + state["middle"]) % 2 ** 32
+            phases = state["phases"]
+            if phases:
+                previous = phases[-1]
+                phases.append(previous + signed(phase - previous, 32))
+            else:
+                phases.append(signed(phase, 32))
+            if count < self.first:
+                half = count // (self.first // 2)
+                if len(state["halves"]) <= half:
+                    state["halves"].append(0)
+                state["halves"][half] += state["sum"]
+        done = count + 1
+        offset = None
+        if done == self.first:
+            first, second = state["halves"]
+            turn = signed(angle16(second) - angle16(first), 16)
+            change = turn * (2 ** 16 // (self.first // 2))
+            state["jump"] = (change, 0)
+        elif done == self.last:
+            points = state["phases"]
+            weights = [2 * j - (len(points) - 1) for j in range(len(points))]
+            square = sum(w * w for w in weights) // 2
+            offset = divide(sum(w * u for w, u in zip(weights, points)), square * self.segment)
+            halve = False
+        elif done > self.last and (done - self.last) % self.every == 0:
+            points = state["phases"][-self.window:]
+            weights = [2 * j - (len(points) - 1) for j in range(len(points))]
+            square = sum(w * w for w in weights) // 2
+            offset = divide(sum(w * u for w, u in zip(weights, points)), square * self.segment)
+            halve = True
+        if offset is not None:
+            change = signed(start_word + offset - tracker.freq, 32)
+            if halve:
+                change >>= 1
+            state["jump"] = (change, change * 2048)
+
+    def __call__(self, canceller, tracker, cross):
+        state = self.state.get(id(tracker))
+        if state is None or "jump" not in state:
+            return 0, 0
+        return state.pop("jump")
+
+
 class SetWordRule:
     """The specification's trim up to a trim point, then the frequency word
     set once and left there. It keeps the sign of cross at every trim point."""
@@ -243,6 +335,8 @@ def make_rule(name, samples, cp):
         return FrameSumRule(tail=name.endswith("+"))
     if name == "frame-track":
         return FrameSumRule(track=True)
+    if name == "frame-track-int":
+        return FrameTrackIntRule()
     raise ValueError(f"unknown rule {name}")
 
 
@@ -260,7 +354,7 @@ def depth(name, seed, cp, interval=2, frames=False, **carrier):
     rule = make_rule(name, samples, cp)
     if rule is not None:
         model.canceller.trim_rule = lambda tracker, cross: rule(model.canceller, tracker, cross)
-    if isinstance(rule, FrameSumRule):
+    if isinstance(rule, (FrameSumRule, FrameTrackIntRule)):
         model.canceller.sample_hook = rule.sample
     model.cycle_log = []
     tm.feed(model, samples, cp + m.POINTS, rate=1024 / 1300)
@@ -300,8 +394,8 @@ def run(pool, tasks):
 
 def study_rules(pool):
     print("Rules over the two groups of data sets (depth over frames 10 to 14, dB)")
-    for name in ("spec", "hold-a", "hold-b", "hold-c", "frame-sums", "frame-sums+", "frame-track", "exact",
-                 "estimate"):
+    for name in ("spec", "hold-a", "hold-b", "hold-c", "frame-sums", "frame-sums+", "frame-track",
+                 "frame-track-int", "exact", "estimate"):
         for label, sets in (("tuning", TUNING), ("fresh", FRESH)):
             results = run(pool, [(name, seed, cp, {}) for seed, cp in sets])
             print(summary(f"{name}, {label}", [r[3] for r in results]), flush=True)
@@ -343,7 +437,8 @@ def study_conditions(pool):
         ("TRIM_INTERVAL 1", {"interval": 1}),
         ("TRIM_INTERVAL 3", {"interval": 3}),
     ]
-    for name in ("spec", "hold-a", "hold-b", "hold-c", "frame-sums", "frame-sums+", "frame-track"):
+    for name in ("spec", "hold-a", "hold-b", "hold-c", "frame-sums", "frame-sums+", "frame-track",
+                 "frame-track-int"):
         cells = []
         for label, options in conditions:
             values = np.array([r[3] for r in run(pool, [(name, seed, 0, options) for seed in range(100, 148)])])
