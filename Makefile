@@ -71,7 +71,7 @@ depth-sets:
 	$(PYTHON) model/depth_sets.py --sets 200 --prefixes 0,192
 
 # the depth case under the specification's trim and other trim rules, over
-# two groups of 1,100 data sets (about 10 minutes on 12 processes); a study,
+# two groups of 1,100 data sets (about 12 minutes on 12 processes); a study,
 # not a check, and outside CI
 DEPTH_STUDY_PROCESSES ?= 8
 .PHONY: depth-study

@@ -9,7 +9,7 @@ what a rule that meets it needs. No RTL changed: release 2.2 (commit
 0041d6d) stays the released design.
 
 ``make depth-study DEPTH_STUDY_PROCESSES=12`` ran model/depth_study.py at
-commit c6f7e08, about 10 minutes on 12 processes.
+commit 436ceba, about 12 minutes on 12 processes.
 The model's trim decision is a method of the canceller there, which the
 study replaces rule by rule; the bench cases regenerate equal with it
 (``make vectors-check``), and the study checks that its case gives the
@@ -40,8 +40,9 @@ repository on five sets and on the 61 and 91 lowest sets of the tuning
 group under earlier rules, each with a step that
 halves twice, a kick per step size, and a window of 128 trim points whose
 trims, when they keep one direction (a sum of 48 or more in size), put a
-halved step back to the larger one. ``frame-sums``, ``frame-sums+`` and
-``frame-track`` estimate the frequency a different way (below). ``exact`` and ``estimate``
+halved step back to the larger one. ``frame-sums``, ``frame-sums+``,
+``frame-track`` and ``frame-track-int`` estimate the frequency a different
+way (below). ``exact`` and ``estimate``
 are references that no trim rule can be: the carrier's word set at the
 start of frame 9, and the word set at the start of frame 10 from the phase
 slope of frames 5 to 9 of the input turned down by bin 600.5, which knows
@@ -49,25 +50,27 @@ where the carrier is. model/depth_study.py describes each.
 
 Depth over frames 10 to 14, dB::
 
-    rule          group    sets   least    1%  median  below 26 dB
-    spec          tuning   1100   24.79  27.10  30.96   4
-    spec          fresh    1100   25.67  26.95  31.07   1
-    hold-a        tuning   1100   25.88  26.74  30.63   1
-    hold-a        fresh    1100   25.86  26.70  30.58   1
-    hold-b        tuning   1100   25.87  26.66  30.60   1
-    hold-b        fresh    1100   25.12  26.68  30.62   2
-    hold-c        tuning   1100   24.56  26.97  30.67   2
-    hold-c        fresh    1100   24.96  26.89  30.73   3
-    frame-sums    tuning   1100   26.03  27.96  32.59   0
-    frame-sums    fresh    1100   25.97  28.35  32.63   1
-    frame-sums+   tuning   1100   26.68  28.09  32.24   0
-    frame-sums+   fresh    1100   26.14  28.47  32.29   0
-    frame-track   tuning   1100   27.05  27.86  31.89   0
-    frame-track   fresh    1100   26.74  27.86  31.95   0
-    exact         tuning   1100   27.63  28.53  32.67   0
-    exact         fresh    1100   27.47  29.06  32.72   0
-    estimate      tuning   1100   26.22  27.54  32.39   0
-    estimate      fresh    1100   25.65  27.81  32.39   1
+    rule             group    sets   least     1%  median  below 26 dB
+    spec             tuning   1100   24.79  27.10   30.96  4
+    spec             fresh    1100   25.67  26.95   31.07  1
+    hold-a           tuning   1100   25.88  26.74   30.63  1
+    hold-a           fresh    1100   25.86  26.70   30.58  1
+    hold-b           tuning   1100   25.87  26.66   30.60  1
+    hold-b           fresh    1100   25.12  26.68   30.62  2
+    hold-c           tuning   1100   24.56  26.97   30.67  2
+    hold-c           fresh    1100   24.96  26.89   30.73  3
+    frame-sums       tuning   1100   26.03  27.96   32.59  0
+    frame-sums       fresh    1100   25.97  28.35   32.63  1
+    frame-sums+      tuning   1100   26.68  28.09   32.24  0
+    frame-sums+      fresh    1100   26.14  28.47   32.29  0
+    frame-track      tuning   1100   27.05  27.86   31.89  0
+    frame-track      fresh    1100   26.74  27.86   31.95  0
+    frame-track-int  tuning   1100   27.05  27.81   31.89  0
+    frame-track-int  fresh    1100   26.69  27.85   31.94  0
+    exact            tuning   1100   27.63  28.53   32.67  0
+    exact            fresh    1100   27.47  29.06   32.72  0
+    estimate         tuning   1100   26.22  27.54   32.39  0
+    estimate         fresh    1100   25.65  27.81   32.39  1
 
 The least sets: ``spec`` 400 (24.79), 314 (25.29), 880 (25.48) and 263
 (25.70) in the tuning group, 1461 (25.67) in the fresh one;
@@ -149,14 +152,15 @@ through the judged frames to keep a margin.
 Cases beside the specification's, data sets 100 to 147 without a prefix,
 least / median, dB::
 
-    rule         3 dB weaker  6 dB weaker  drifting 0.1 bin  bin 600.25   TRIM_INTERVAL 1  TRIM_INTERVAL 3
-    spec         18.8 / 22.8  10.1 / 12.3  20.4 / 22.3       28.0 / 30.8  25.3 / 28.9      23.6 / 26.5
-    hold-a       23.6 / 27.2  13.5 / 18.0  21.5 / 23.6       24.6 / 29.1  24.9 / 28.7      22.1 / 25.3
-    hold-b       23.4 / 27.5  15.1 / 18.5  21.2 / 24.0       25.7 / 29.6  24.9 / 29.1      22.3 / 25.1
-    hold-c       20.6 / 25.2  11.2 / 22.9  20.5 / 23.2       28.2 / 30.3  27.1 / 29.9      23.7 / 26.5
-    frame-sums   24.9 / 29.3  22.0 / 26.4  13.6 / 14.4       27.9 / 32.0  27.8 / 32.3      27.8 / 32.3
-    frame-sums+  24.8 / 29.3  21.9 / 26.2  16.1 / 16.9       28.9 / 31.7  27.7 / 31.8      27.7 / 31.9
-    frame-track  24.8 / 28.8  21.8 / 25.8  20.3 / 21.8       27.9 / 31.7  27.7 / 32.0      27.7 / 32.0
+    rule             3 dB weaker  6 dB weaker  drifting 0.1 bin  bin 600.25   TRIM_INTERVAL 1  TRIM_INTERVAL 3
+    spec             18.8 / 22.8  10.1 / 12.3  20.4 / 22.3       28.0 / 30.8  25.3 / 28.9      23.6 / 26.5
+    hold-a           23.6 / 27.2  13.5 / 18.0  21.5 / 23.6       24.6 / 29.1  24.9 / 28.7      22.1 / 25.3
+    hold-b           23.4 / 27.5  15.1 / 18.5  21.2 / 24.0       25.7 / 29.6  24.9 / 29.1      22.3 / 25.1
+    hold-c           20.6 / 25.2  11.2 / 22.9  20.5 / 23.2       28.2 / 30.3  27.1 / 29.9      23.7 / 26.5
+    frame-sums       24.9 / 29.3  22.0 / 26.4  13.6 / 14.4       27.9 / 32.0  27.8 / 32.3      27.8 / 32.3
+    frame-sums+      24.8 / 29.3  21.9 / 26.2  16.1 / 16.9       28.9 / 31.7  27.7 / 31.8      27.7 / 31.9
+    frame-track      24.8 / 28.8  21.8 / 25.8  20.3 / 21.8       27.9 / 31.7  27.7 / 32.0      27.7 / 32.0
+    frame-track-int  24.8 / 28.8  21.8 / 25.8  20.3 / 21.8       27.9 / 31.7  27.6 / 32.0      27.6 / 32.0
 
 ``frame-track`` cancels weaker carriers far better than 2.2 (25.8 dB in
 place of 12.3 for one 6 dB weaker), a carrier at bin 600.25 and other trim
@@ -164,6 +168,14 @@ intervals at least as well, and a drifting carrier about as well (21.8 in
 place of 22.3 at the median, 20.3 in place of 20.4 at the least). The two
 frame-sum rules without tracking follow a drift far worse. ``TRIM_INTERVAL``
 does not enter the frame-sum rules, and ``TRIM_STEP`` only turns them on.
+
+``frame-track-int`` is the same rule in integers, as hardware would hold
+it: sums of ``(e c* >>> 15) + A``, each sum's angle rounded to 16 bits of a
+turn, phases in the NCO's 32-bit units corrected by the NCO's own phase
+against a word held at the bin centre (no record of the changes), and each
+slope as a sum with fixed weights over one division by a constant. It
+gives the floating-point rule's figures to within 0.05 dB on the least
+sets. Its angle is still a rounded ``atan2``, not a stated CORDIC.
 
 What the RTL would need, per tracker, off the 9-cycle loop: ``e c*`` is
 already formed at stage 6 and ``A`` at stage 0, so a six-stage delay of
@@ -180,9 +192,8 @@ Not done
 ========
 
 * No rule above is in the RTL, the specification or the model's own path.
-  The frame-sum rules are floating-point studies: their angles, slope and
-  sums have no word widths yet, and their hardware has been neither
-  synthesized nor timed.
+  ``frame-track-int`` has word widths, but its angle unit is not stated
+  bit for bit, and its hardware has been neither synthesized nor timed.
 * The study runs the specification's case and the six cases above only;
   multiple carriers, carriers that start or stop, retirement during the
   estimates, and other ``MU`` settings (the kick of 2048 times the change
