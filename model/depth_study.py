@@ -19,9 +19,9 @@ Rules:
               and the quarter step from trim point 1536
   hold-c      as the specification's schedule (1536, 2048) with kicks of
               1024, 1536 and 2048 times the step and the same window rule
-  exact       the specification's trim up to trim point 2048 (the start of
-              frame 9), then the frequency word set to the carrier's and
-              left there
+  exact       the specification's trim up to trim point 2048 (sample 8192,
+              the start of frame 9 without a prefix), then the frequency
+              word set to the carrier's and left there
   exact+N     the same with the word N steps of 1024 above the carrier's
   frame-sums  a rule that does not use the amplitude's rotation: each
               tracker sums its input turned down by its own NCO, x c* (from
@@ -37,13 +37,15 @@ Rules:
               the last sixteen sums, with the changes made corrected for,
               and half the change it asks for, with a kick of 2048 times it
   frame-track-int
-              frame-track in integers (FrameTrackIntRule): word widths of
-              a possible hardware, 16-bit angles, a correction by the NCO's
-              own phase, fixed-weight slopes
+              frame-track in integers (FrameTrackIntRule): 16-bit angles,
+              phases in the NCO's 32-bit units corrected by the NCO's own
+              phase, fixed-weight slopes; its sums and slope sums are not
+              bounded in width
   fixedN      the word N steps from the carrier's from the first trim
-              point on, and no trims (the detector study)
-  estimate    the specification's trim up to trim point 2560 (frame 10),
-              then the word set to an estimate of the carrier's frequency
+              point (the tracker's fourth sample) on, and no trims (the
+              detector study)
+  estimate    the specification's trim up to the end of frame 9, then the
+              word set to an estimate of the carrier's frequency
               from the block's input alone, and left there: the slope of
               the phase of each frame's sum of the input turned down by bin
               600.5, over frames 5 to 9. It knows the carrier is near bin
@@ -70,7 +72,8 @@ CARRIER_WORD = int(CARRIER_BIN * 2 ** 21)
 STEP_RAD = 1024 * 2 * np.pi / 2 ** 32
 
 # data sets: the ones the project has used (depth-sets and the record's 900)
-# and a second group that no rule here was chosen on
+# and a second group (which of the rules were settled before its figures
+# were read is in the run record)
 TUNING = [(seed, 0) for seed in range(100, 1000)] + [(seed, 192) for seed in range(100, 300)]
 FRESH = [(seed, 0) for seed in range(1000, 1900)] + [(seed, 192) for seed in range(300, 500)]
 
@@ -330,7 +333,7 @@ def make_rule(name, samples, cp):
     if name.startswith("fixed"):
         return SetWordRule(0, CARRIER_WORD + int(name[5:]) * 1024)
     if name == "estimate":
-        return SetWordRule(2560, estimate_word(samples, cp))
+        return SetWordRule(5 * (cp + m.POINTS) // 4, estimate_word(samples, cp))
     if name in ("frame-sums", "frame-sums+"):
         return FrameSumRule(tail=name.endswith("+"))
     if name == "frame-track":

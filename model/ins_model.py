@@ -344,8 +344,9 @@ class Canceller:
         cross and the number of trim points the tracker has passed since its
         start (tracker.trim_count). The step halves after the tracker's first
         1536 trim points and again after 2048. Each trim also moves the phase
-        by 1024 steps, which damps the loop that the trim closes around the
-        accumulator's lag. model/depth_study.py puts other rules here."""
+        by 1024 times the step, which damps the loop that the trim closes
+        around the accumulator's lag. model/depth_study.py puts other rules
+        here."""
         trims = tracker.trim_count
         step = self.trim_step >> (2 if trims >= TRIM_SECOND else 1 if trims >= TRIM_FIRST else 0)
         if cross > 0:
