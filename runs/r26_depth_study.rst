@@ -9,8 +9,7 @@ what a rule that meets it needs. No RTL changed: release 2.2 (commit
 0041d6d) stays the released design.
 
 ``make depth-study DEPTH_STUDY_PROCESSES=12`` ran model/depth_study.py at
-commit 436ceba, about 12 minutes on 12 processes.
-The model's trim decision is a method of the canceller there, which the
+commit b3d4fb6, about 10 minutes on 12 processes. The model's trim decision is a method of the canceller there, which the
 study replaces rule by rule; the bench cases regenerate equal with it
 (``make vectors-check``), and the study checks that its case gives the
 model's self-test figure on data set 400 before it starts.
@@ -37,16 +36,15 @@ Rules
 ``spec`` is release 2.2's trim. ``hold-a``, ``hold-b`` and ``hold-c`` are
 the best of several hundred schedules of the same kind, run outside the
 repository on five sets and on the 61 and 91 lowest sets of the tuning
-group under earlier rules, each with a step that
-halves twice, a kick per step size, and a window of 128 trim points whose
+group under earlier rules, each with a step that halves twice, a kick per step size, and a window of 128 trim points whose
 trims, when they keep one direction (a sum of 48 or more in size), put a
 halved step back to the larger one. ``frame-sums``, ``frame-sums+``,
 ``frame-track`` and ``frame-track-int`` estimate the frequency a different
-way (below). ``exact`` and ``estimate``
-are references that no trim rule can be: the carrier's word set at the
-start of frame 9, and the word set at the start of frame 10 from the phase
-slope of frames 5 to 9 of the input turned down by bin 600.5, which knows
-where the carrier is. model/depth_study.py describes each.
+way (below). ``exact`` and ``estimate`` are references that no trim rule
+can be: the carrier's word set at sample 8192 of the tracker (the start of
+frame 9 without a prefix), and the word set at the end of frame 9 from the
+phase slope of frames 5 to 9 of the input turned down by bin 600.5, which
+knows where the carrier is. model/depth_study.py describes each.
 
 Depth over frames 10 to 14, dB::
 
@@ -70,15 +68,16 @@ Depth over frames 10 to 14, dB::
     exact            tuning   1100   27.63  28.53   32.67  0
     exact            fresh    1100   27.47  29.06   32.72  0
     estimate         tuning   1100   26.22  27.54   32.39  0
-    estimate         fresh    1100   25.65  27.81   32.39  1
+    estimate         fresh    1100   25.65  27.81   32.37  1
 
-The least sets: ``spec`` 400 (24.79), 314 (25.29), 880 (25.48) and 263
-(25.70) in the tuning group, 1461 (25.67) in the fresh one;
+The least sets: ``spec`` 400 (24.79), 314 (25.29) and 880 (25.48) in the
+tuning group (and 263, 25.70, the fourth, r24), 1461 (25.67) in the fresh
+one;
 ``frame-track`` 903 (27.05) and 1831 (26.74).
 
-No schedule of the sign trim meets the case. The schedules chosen on the
-tuning group lift its least set, but on the fresh group they do no better
-than 2.2's own schedule, which leaves 1 of 1100 short there. Every one of
+No schedule of the sign trim that was run meets the case. ``hold-a`` and
+``hold-b`` lift the tuning group's least set, but on the fresh group they
+do no better than 2.2's own schedule, which leaves 1 of 1100 short there. Every one of
 them misses a few sets in a thousand, and lowers the median by 0.3 to 0.5
 dB.
 
@@ -98,8 +97,9 @@ frame 9 (sets 100 to 299 without a prefix)::
     +3       27.19  28.63  32.22   0
     +6       26.51  27.12  30.95   0
 
-So the word must stay within about 3 to 5 steps of the carrier's through
-frames 10 to 14 on the hardest sets.
+Held 6 steps below, one set of these 200 falls short by 0.05 dB; held 3
+steps off, none does. So on the hardest sets the word has to stay within a
+few steps of the carrier's through frames 10 to 14.
 
 The detector. ``cross`` turns with the amplitude, and the amplitude also
 carries the data of the two bins beside the carrier, which hold still
@@ -116,14 +116,15 @@ depth (``make depth-study`` detector part)::
     +16  29.8 | 27.1 29.9 33.5 30.4 30.6 | +0.05 -0.03 -0.09 -0.08 -0.03 -0.16 -0.17 -0.10 -0.02
 
 In frames 10 and 11 the sign balances near 12 to 16 steps below the
-carrier's word, while the depth of those frames is best 4 to 12 steps
-above it. A sign trim that answers within about a frame follows that
-balance point, which moves from frame to frame by up to about 15 steps
-with the data. The trim
+carrier's word, while the depth of those frames is best near 4 and 8
+steps above it. A sign trim that answers within about a frame follows that
+balance point, which moves from frame to frame with the data. This rests
+on one data set and a grid of 4 steps, and a frame's mean sign has a
+standard error of about 0.05 to 0.07. The trim
 also needs most of frames 5 to 8 to pull the word in from the bin centre,
 half a bin (1024 steps) away, at ``TRIM_STEP`` 1024, so it has no frames
-left to average over before frame 10. 2.2's tracker on data set 400 sat 3
-to 14 steps below the carrier's word through frames 10 to 12 (a trace
+left to average over before frame 10. 2.2's tracker on data set 400 sat 1
+to 18 steps below the carrier's word through frames 10 to 12 (a trace
 outside the repository).
 
 What a rule that meets it needs
@@ -145,9 +146,9 @@ half of it is made, with a kick of 2048 times it.
 
 ``frame-track`` meets the case on all 2,200 sets, the least at 26.74 dB
 and 1% of the sets below 27.9 dB, with a median of 31.9 dB, 0.9 dB above
-2.2's. The reference ``estimate``, which uses frames 5 to 9 alone and stops
-there, misses one fresh set (25.65 dB): a rule has to go on refining
-through the judged frames to keep a margin.
+2.2's. The reference ``estimate``, which sets the word once from frames 5
+to 9 and then holds it, misses one fresh set (25.65 dB); it also differs
+from ``frame-track`` in taking one sum a frame, whole steps and no kick.
 
 Cases beside the specification's, data sets 100 to 147 without a prefix,
 least / median, dB::
@@ -163,11 +164,14 @@ least / median, dB::
     frame-track-int  24.8 / 28.8  21.8 / 25.8  20.3 / 21.8       27.9 / 31.7  27.6 / 32.0      27.6 / 32.0
 
 ``frame-track`` cancels weaker carriers far better than 2.2 (25.8 dB in
-place of 12.3 for one 6 dB weaker), a carrier at bin 600.25 and other trim
-intervals at least as well, and a drifting carrier about as well (21.8 in
-place of 22.3 at the median, 20.3 in place of 20.4 at the least). The two
-frame-sum rules without tracking follow a drift far worse. ``TRIM_INTERVAL``
-does not enter the frame-sum rules, and ``TRIM_STEP`` only turns them on.
+place of 12.3 for one 6 dB weaker), other trim intervals better, and a
+carrier at bin 600.25 and a drifting carrier about as well (27.9 in place
+of 28.0 and 20.3 in place of 20.4 at the least). The two frame-sum rules
+without tracking follow a drift far worse. ``TRIM_STEP`` and
+``TRIM_INTERVAL`` do not enter ``frame-sums``, ``frame-track`` or
+``frame-track-int`` (on set 400, ``TRIM_STEP`` 0, 1024 and 4096 give the
+same depth); a rule for the block would still need ``TRIM_STEP`` = 0 to
+turn the trim off.
 
 ``frame-track-int`` is the same rule in integers, as hardware would hold
 it: sums of ``(e c* >>> 15) + A``, each sum's angle rounded to 16 bits of a
@@ -175,25 +179,28 @@ turn, phases in the NCO's 32-bit units corrected by the NCO's own phase
 against a word held at the bin centre (no record of the changes), and each
 slope as a sum with fixed weights over one division by a constant. It
 gives the floating-point rule's figures to within 0.05 dB on the least
-sets. Its angle is still a rounded ``atan2``, not a stated CORDIC.
+sets. Its angle is still a rounded ``atan2``, not a stated CORDIC, and its
+sums and slope sums are not bounded in width (the stored phases reach
+about 34 bits on set 1740).
 
 What the RTL would need, per tracker, off the 9-cycle loop: ``e c*`` is
 already formed at stage 6 and ``A`` at stage 0, so a six-stage delay of
-``A`` (32 flops), two sum registers of about 27 bits, an angle of a
-complex product once every 512 samples (a CORDIC of about 16 steps run
-over 16 cycles would do), a store of sixteen corrected phases (about 16 x
-24 flops), a running correction for the changes made (a phase accumulator
-of ``f - f0``), a slope over sixteen points once every 1024 samples with
-fixed weights and one constant multiply, and the word change and kick into
-the existing ``freq`` and ``kick`` registers. That is an estimate from the
+``A``, a segment sum and two half sums of about 27 bits each, an angle
+once every 512 samples (a CORDIC of about 16 steps run over 16 cycles
+would do), a store of twenty corrected phases of up to about 34 bits (less
+if they are kept against the first), the NCO's phase against a word held
+at the bin centre, a slope over twenty and then sixteen points with fixed
+weights and one constant divider, and the word change and kick into the
+existing ``freq`` and ``kick`` registers. That is an estimate from the
 study's arithmetic, not a synthesis.
 
 Not done
 ========
 
 * No rule above is in the RTL, the specification or the model's own path.
-  ``frame-track-int`` has word widths, but its angle unit is not stated
-  bit for bit, and its hardware has been neither synthesized nor timed.
+  ``frame-track-int`` is in integers, but its angle unit is not stated bit
+  for bit, its sums are not bounded, and its hardware has been neither
+  synthesized nor timed.
 * The study runs the specification's case and the six cases above only;
   multiple carriers, carriers that start or stop, retirement during the
   estimates, and other ``MU`` settings (the kick of 2048 times the change
