@@ -35,12 +35,13 @@ finding.
      - A one-tap notch at the bin centre cancels a carrier 25 kHz off centre
        by about 3 dB.
      - serious
-     - Slow frequency trim from the amplitude's rotation, outside the loop;
-       the phase steps on valid samples only. The trim step shrinks after
-       the first 1536 and 2048 trim points and each trim kicks the phase,
-       so the frequency stays close once pulled in.
+     - The frequency word is set outside the loop from the rotation of the
+       input turned down by the tracker's NCO, summed over segments of 512
+       valid samples, and each change kicks the phase by the loop's lag.
+       The phase steps on valid samples only.
      - ``offcentre`` and ``depth`` (phase R3); the model's self-test
-       requires 26 dB or more on ten data sets with four prefix lengths
+       requires 26 dB or more on twelve data sets with four prefix lengths,
+       and ``make depth-sets`` on 400
    * - R4
      - Gate simulation starts SRAMs at all ones, so every bin reads as
        tracked and the statistics as saturated.

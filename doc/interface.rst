@@ -276,14 +276,13 @@ All registers are 16 bits. Fields not listed read 0. Reset values apply after
      - ``TRIM_STEP``
      - RW
      - 0
-     - 15:0 frequency trim step at a tracker's first 1536 trim points,
-       halved at the next 512 and quartered after them; each trim also
-       kicks the NCO phase by 1024 times its step (0 turns trim off)
+     - 15:0 0 keeps each tracker's frequency word at its bin centre; any
+       other value lets the tracker's frequency estimate set it
    * - 0x08
      - ``TRIM_INTERVAL``
      - RW
      - 8
-     - 3:0 trim every ``2^TRIM_INTERVAL`` valid samples
+     - 3:0 read and written only; the frequency estimate does not use it
    * - 0x09
      - ``LOCK_THR``
      - RW

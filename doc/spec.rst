@@ -93,15 +93,15 @@ Canceller (``ins_canceller``, ``TRACKERS`` x ``ins_tracker``)
 
 Each tracker ``k`` holds an active bit, a 32-bit NCO phase ``phi``, a 32-bit
 frequency word ``f``, a complex 32-bit amplitude accumulator ``a`` (I and Q
-parts), a miss counter, and its frequency-trim state. Let cycle ``t`` be the
+parts), a miss counter, and the state of its frequency estimate. Let cycle ``t`` be the
 cycle in which a sample ``x(t)`` enters the canceller with valid bit ``v(t)``.
 Quantities below are per cycle; a cycle with ``v(t)`` = 0 still advances the
 loop with no update.
 
 NCO
   ``phi(t+1) = phi(t) + f(t) + k(t)`` when ``v(t)``, else ``phi(t) + k(t)``
-  (modulo 2^32), where ``k(t)`` is the phase kick of a trim that lands in
-  cycle ``t`` and 0 in every other cycle.
+  (modulo 2^32), where ``k(t)`` is the phase kick of a frequency change
+  that lands in cycle ``t`` and 0 in every other cycle.
   ``c(t) = cos + j sin`` from the sine table below at index
   ``p = phi(t)[31:22]``; cosine is the sine at index ``(p + 256) mod 1024``.
 
@@ -130,35 +130,75 @@ Accumulate (delayed LMS, loop delay 9 cycles)
   valid sample up to ``t - 9``. In hardware the loop is: rebuild 2 cycles,
   gather and sum 2, subtract 1, broadcast 1, error product 2, accumulate 1.
 
-Frequency trim
-  Each active tracker counts its valid samples from its start. A cycle ``t``
-  whose valid sample makes the count a multiple of ``2^TRIM_INTERVAL`` is a
-  trim point. There the tracker forms ``cross = P_I A_Q - P_Q A_I`` from
-  ``A = a(t) >>> 16`` and the value ``P`` stored at the previous trim point
-  (0 after the start), and stores ``P = A``. The count includes the
-  frame-start sample at which the tracker starts.
+Frequency estimate
+  The frequency word starts at the bin centre ``f0 = bin * 2^21`` and is
+  then set from the tracker's own estimate of the carrier's frequency. The
+  estimate looks at the input turned down by the tracker's NCO, ``x c*``,
+  which it forms for each valid sample as ``u = (g >>> 15) + A`` (I and Q
+  parts, 18 bits each), from the sample's error product ``g`` and the
+  amplitude ``A`` of its rebuild. Unlike ``A``, ``u`` does not lag the
+  carrier, and its phase turns at the carrier's offset from ``f``.
 
-  The trim step ``s`` is ``TRIM_STEP`` at the tracker's first 1536 trim
-  points, ``TRIM_STEP >> 1`` at the next 512 and ``TRIM_STEP >> 2`` from
-  then on. When ``cross > 0`` the trim sets ``f = f + s`` and kicks the phase
-  by ``k = 1024 s``. When ``cross < 0`` it sets ``f = f - s`` and
-  ``k = -1024 s``. Both land in cycle ``t + 4``: the new ``f`` is first used
-  for the phase step of that cycle, and ``k`` is added to the phase in it
-  whether or not it holds a valid sample. Trims decided less than four cycles
-  apart accumulate. A positive ``cross`` means the amplitude turns
-  counter-clockwise, so the carrier lies above the NCO.
+  Each active tracker counts its valid samples from its start, the start
+  sample being sample 0. Samples ``512 s`` to ``512 s + 511`` form segment
+  ``s``, and ``S(s)`` is the sum of their ``u`` (27 bits each part). At the
+  segment's middle sample ``512 s + 256`` the tracker takes
+  ``D(s) = phi - f0 n`` (modulo 2^32), the phase of the NCO used for that
+  sample ``n`` less the bin centre's. At the end of the segment its phase is
+  ``P(s) = angle(S(s)) * 2^16 + D(s)`` (modulo 2^32), and from segment 1 on
+  the tracker keeps the difference ``d(s) = P(s) - P(s-1)`` as a signed
+  32-bit number, the last 19 of them.
 
-  The sign of ``cross`` is mostly noise while the bin holds data, so ``f``
-  wanders about the carrier's frequency by more the larger the step, and the
-  amplitude loop lags the carrier in proportion. The full step pulls ``f`` in
-  by up to three quarters of a bin at ``TRIM_STEP`` = 1024, the smaller
-  steps then hold it close, and the kick damps the loop that the trim closes
-  around the accumulator's lag. A carrier that is weaker than the depth
-  case's, or that drifts, may not be pulled in by the end of the full step,
-  and the smaller steps then finish slowly: a carrier 6 dB weaker than the
-  case's is cancelled by about 12 dB in the case's frames, and one 3 dB
-  weaker by about 23 dB (medians over 48 data sets, run r26). The trim sits
-  outside the 9-cycle loop. ``TRIM_STEP`` = 0 turns it off.
+  ``angle(x, y)`` is the angle of a sum in units of 2^-16 turn (0 to 65535),
+  by CORDIC. Start with ``z = 0``, or with ``x = -x``, ``y = -y`` and
+  ``z = 2^19`` when ``x < 0``. Then for ``i`` = 0 to 17, when ``y >= 0`` set
+  ``x = x + (y >>> i)``, ``y = y - (x >>> i)``, ``z = z + T[i]``, and
+  otherwise ``x = x - (y >>> i)``, ``y = y + (x >>> i)``, ``z = z - T[i]``,
+  each from the values before the step. ``T[i] = round(2^20 atan(2^-i) /
+  2 pi)`` (131072, 77376, 40884, ... 3, 1). The angle is
+  ``((z + 8) >>> 4)`` modulo 2^16. For a sum of magnitude 2^16 or more it
+  is within one unit of the exact angle.
+
+  The frequency word changes three ways, each at the valid sample that
+  makes the count a given number:
+
+  * At count 2112, ``f = f + 64 h``, where ``h`` is the angle from
+    ``H0 = S(0) + S(1)`` to ``H1 = S(2) + S(3)`` (``angle(H1) -
+    angle(H0)`` as a signed 16-bit number). There is no kick.
+  * At count 10304, ``f = f + c`` with ``c = O - (f - f0)`` (signed 32
+    bits), where ``O`` is the offset from the bin centre that the phases of
+    segments 0 to 19 give. The phase is kicked by ``k = c * 2^(MU+1)``.
+  * Every 1024 samples after that (at each count ``64 + 1024 j``, on
+    through the count's wrap at 2^16), the same with ``c = (O - (f - f0))
+    >>> 1``, ``O`` now from the last sixteen segments, those up to and
+    including the odd segment that ended 64 samples earlier.
+
+  ``O`` is the least-squares slope of the segments' phases, in NCO units per
+  sample, with fixed weights: ``O = (sum_k w_k d_k + 2^29) >>> 30`` over
+  the differences of those segments, oldest first. For twenty segments
+  (19 differences) ``w_k = round(2^30 k (20 - k) / (512 * 1330))``, and for
+  sixteen (15 differences) ``w_k = round(2^30 k (16 - k) / (512 * 680))``,
+  ``k`` = 1 up. A change lands in cycle ``t + 4``, where ``t`` is the cycle
+  of the sample that makes the count: the new ``f`` is first used for the
+  phase step of that cycle, and ``k`` is added to the phase in it whether or
+  not it holds a valid sample. ``MU`` and ``TRIM_STEP`` are the values the
+  registers hold in cycle ``t + 2``. With ``TRIM_STEP`` = 0 no change is made (the sums and ``O`` are
+  still formed); any other value of ``TRIM_STEP`` turns the changes on.
+  ``TRIM_INTERVAL`` does not enter.
+
+  The first change moves ``f`` to within a few hundredths of a bin of the
+  carrier's frequency in the first 2112 samples, the second sets it from
+  twenty segments, and the ones after follow a carrier that drifts, halving
+  the rest of the error each time. The amplitude loop follows with a time
+  constant of ``2^(MU+1)`` samples, so its phase lags a carrier that turns
+  against the NCO by that many samples of turn. The kick moves the NCO's
+  phase by the change in that lag, so that the loop need not pull it in. In the reference model a carrier
+  3 dB weaker than the depth case's is cancelled by about 28 dB in the
+  case's frames and one 6 dB weaker by about 25 dB, and a carrier that
+  drifts by 0.1 bin over the fourteen frames by about 22 dB (medians over
+  48 data sets, run r28). The estimate sits outside the 9-cycle loop. In
+  hardware each segment's angles, phase and slope are worked out in at most
+  60 cycles after its last sample, so that they are ready 64 samples later.
 
 Start and retire
   Trackers change only in the cycle of a frame start (the symbol start
@@ -171,7 +211,8 @@ Start and retire
 
   A tracker granted by the allocator starts at the next frame start: from the
   sample at ``t`` it is active with ``phi = 0``, ``f = bin * 2^21`` (modulo
-  2^32), ``a = 0``, miss counter 0 and trim state cleared. Updates still in
+  2^32), ``a = 0``, miss counter 0 and the estimate's count, sums and
+  changes cleared. Updates still in
   flight from samples before ``t`` are discarded. A tracker that retires and
   one that starts in the same cycle are always different trackers.
 

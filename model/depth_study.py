@@ -1,15 +1,20 @@
 """A study of the specification's depth case in the reference model: the
-trim rule of the design specification beside other trim rules, and beside
-two references that no trim rule can reach, over many data sets.
+frequency estimate of the design specification beside release 2.2's trim,
+other trim rules and two references that no trim rule can reach, over many
+data sets.
 
-Each rule takes the place of Canceller.trim_rule. The data sets and the
+Each rule but spec is set as Canceller.trim_rule. The data sets and the
 stimulus are those of test_model.depth_case (carrier 2965 at bin 600.5,
 QPSK data on every bin at 3000 rms per part, 1024 samples in 1300 cycles,
 MU 10, TRIM_STEP 1024, TRIM_INTERVAL 2, PERS_LIMIT 1, tracker started by
 the allocator in frame 5, depth over frames 10 to 14).
 
 Rules:
-  spec        the design specification's trim (the model as it is)
+  spec        the design specification's frequency estimate (the model as
+              it is)
+  release-2.2 release 2.2's trim: the sign of cross at every trim point
+              moves f by TRIM_STEP, by half of it from trim point 1536 and
+              by a quarter from 2048, with a kick of 1024 times the step
   hold-a      step by TRIM_STEP, then a half from trim point 1024 and a
               quarter from 1280; kicks of 1280, 1024 and 2048 times the
               step; a window of 128 trim points whose directions sum to 48
@@ -19,7 +24,7 @@ Rules:
               and the quarter step from trim point 1536
   hold-c      as the specification's schedule (1536, 2048) with kicks of
               1024, 1536 and 2048 times the step and the same window rule
-  exact       the specification's trim up to trim point 2048 (sample 8192,
+  exact       release 2.2's trim up to trim point 2048 (sample 8192,
               the start of frame 9 without a prefix), then the frequency
               word set to the carrier's and left there
   exact+N     the same with the word N steps of 1024 above the carrier's
@@ -31,7 +36,7 @@ Rules:
               the slope of the phases of all twenty sums, corrected for that
               first change, sets it again, with a kick of 2048 times the
               second change; then no more trims
-  frame-sums+ the same, then trims of TRIM_STEP >> 4 by the specification's
+  frame-sums+ the same, then trims of TRIM_STEP >> 4 by release 2.2's
               sign rule with kicks of 2048 times the step
   frame-track the same as frame-sums, then every 1024 samples the slope of
               the last sixteen sums, with the changes made corrected for,
@@ -41,17 +46,25 @@ Rules:
               phases in the NCO's 32-bit units corrected by the NCO's own
               phase, fixed-weight slopes; its sums and slope sums are not
               bounded in width
+              (the specification's estimate is this rule with a CORDIC
+              angle, its changes due 64 samples after the sums they use,
+              reciprocal weights and kicks of 2^(MU+1) times the change)
   fixedN      the word N steps from the carrier's from the first trim
               point (the tracker's fourth sample) on, and no trims (the
               detector study)
-  estimate    the specification's trim up to the end of frame 9, then the
+  estimate    release 2.2's trim up to the end of frame 9, then the
               word set to an estimate of the carrier's frequency
               from the block's input alone, and left there: the slope of
               the phase of each frame's sum of the input turned down by bin
               600.5, over frames 5 to 9. It knows the carrier is near bin
               600.5, which the block does not.
 
-Usage: python3 model/depth_study.py [rules|offsets|conditions|detector|all]
+Each case beside the depth case's (weaker, drifting or moved carriers,
+other TRIM_INTERVAL) and the loss of the data in bins 599 and 602 (least-
+squares gain of the data's own bins through the canceller over frames 10 to
+14) run over 48 data sets.
+
+Usage: python3 model/depth_study.py [rules|offsets|conditions|neighbours|detector|all]
 """
 
 import argparse
@@ -76,6 +89,16 @@ STEP_RAD = 1024 * 2 * np.pi / 2 ** 32
 # were read is in the run record)
 TUNING = [(seed, 0) for seed in range(100, 1000)] + [(seed, 192) for seed in range(100, 300)]
 FRESH = [(seed, 0) for seed in range(1000, 1900)] + [(seed, 192) for seed in range(300, 500)]
+
+
+def release22_rule(canceller, tracker, cross):
+    """Release 2.2's trim: the sign of cross moves f by TRIM_STEP at the
+    tracker's first 1536 trim points, by half of it at the next 512 and by a
+    quarter after, with a phase kick of 1024 times the step."""
+    trims = tracker.trim_count
+    step = canceller.trim_step >> (2 if trims >= 2048 else 1 if trims >= 1536 else 0)
+    direction = (cross > 0) - (cross < 0)
+    return direction * step, direction * (step << 10)
 
 
 class ScheduleRule:
@@ -275,7 +298,7 @@ class FrameTrackIntRule:
 
 
 class SetWordRule:
-    """The specification's trim up to a trim point, then the frequency word
+    """Release 2.2's trim up to a trim point, then the frequency word
     set once and left there. It keeps the sign of cross at every trim point."""
 
     def __init__(self, at, word):
@@ -286,7 +309,7 @@ class SetWordRule:
     def __call__(self, canceller, tracker, cross):
         self.signs.append((cross > 0) - (cross < 0))
         if tracker.trim_count < self.at:
-            return m.Canceller.trim_rule(canceller, tracker, cross)
+            return release22_rule(canceller, tracker, cross)
         if tracker.trim_count == self.at:
             return ((self.word - tracker.freq + 2 ** 31) % 2 ** 32) - 2 ** 31, 0
         return 0, 0
@@ -321,6 +344,8 @@ def estimate_word(samples, cp):
 def make_rule(name, samples, cp):
     if name == "spec":
         return None
+    if name == "release-2.2":
+        return release22_rule
     if name == "hold-a":
         return ScheduleRule((0, 1024, 1280), (1280, 1024, 2048))
     if name == "hold-b":
@@ -343,7 +368,7 @@ def make_rule(name, samples, cp):
     raise ValueError(f"unknown rule {name}")
 
 
-def depth(name, seed, cp, interval=2, frames=False, **carrier):
+def depth(name, seed, cp, interval=2, frames=False, neighbours=False, **carrier):
     """Depth over frames 10 to 14 and the bins of the tracker started in
     frame 5; with frames, also the depth of each of frames 10 to 14 and the
     mean sign of cross over each frame from frame 5 (rules that set the word)."""
@@ -356,7 +381,7 @@ def depth(name, seed, cp, interval=2, frames=False, **carrier):
                           FLOOR_INIT_LO=energy & 0xFFFF, FLOOR_INIT_HI=energy >> 16, CTRL=1)
     rule = make_rule(name, samples, cp)
     if rule is not None:
-        model.canceller.trim_rule = lambda tracker, cross: rule(model.canceller, tracker, cross)
+        model.canceller.trim_rule = lambda tracker, cross, rule=rule: rule(model.canceller, tracker, cross)
     if isinstance(rule, (FrameSumRule, FrameTrackIntRule)):
         model.canceller.sample_hook = rule.sample
     model.cycle_log = []
@@ -365,6 +390,23 @@ def depth(name, seed, cp, interval=2, frames=False, **carrier):
     judged = slice(9 * (cp + m.POINTS), 14 * (cp + m.POINTS))
     remainder = (log[judged, 2] - log[judged, 0]) + 1j * (log[judged, 3] - log[judged, 1]) + wave[judged]
     value = 10 * np.log10(np.mean(np.abs(wave[judged]) ** 2) / np.mean(np.abs(remainder) ** 2))
+    if neighbours:
+        # gain of the data in bins 599 and 602 through the canceller, by least
+        # squares against the data's own bins over frames 10 to 14
+        length = cp + m.POINTS
+        error = log[:, 2] + 1j * log[:, 3]
+        losses = []
+        for bin_index in (599, 602):
+            product = 0j
+            power = 0.0
+            for frame in range(9, 14):
+                part = slice(frame * length + cp, (frame + 1) * length)
+                data_bin = np.fft.fft(data[part])[bin_index]
+                error_bin = np.fft.fft(error[part])[bin_index]
+                product += error_bin * np.conj(data_bin)
+                power += abs(data_bin) ** 2
+            losses.append(-20 * np.log10(abs(product / power)))
+        return value, losses
     if not frames:
         return value, sorted(model.frames[4].ingress)
     length = cp + m.POINTS
@@ -397,7 +439,7 @@ def run(pool, tasks):
 
 def study_rules(pool):
     print("Rules over the two groups of data sets (depth over frames 10 to 14, dB)")
-    for name in ("spec", "hold-a", "hold-b", "hold-c", "frame-sums", "frame-sums+", "frame-track",
+    for name in ("spec", "release-2.2", "hold-a", "hold-b", "hold-c", "frame-sums", "frame-sums+", "frame-track",
                  "frame-track-int", "exact", "estimate"):
         for label, sets in (("tuning", TUNING), ("fresh", FRESH)):
             results = run(pool, [(name, seed, cp, {}) for seed, cp in sets])
@@ -440,7 +482,7 @@ def study_conditions(pool):
         ("TRIM_INTERVAL 1", {"interval": 1}),
         ("TRIM_INTERVAL 3", {"interval": 3}),
     ]
-    for name in ("spec", "hold-a", "hold-b", "hold-c", "frame-sums", "frame-sums+", "frame-track",
+    for name in ("spec", "release-2.2", "hold-a", "hold-b", "hold-c", "frame-sums", "frame-sums+", "frame-track",
                  "frame-track-int"):
         cells = []
         for label, options in conditions:
@@ -449,10 +491,23 @@ def study_conditions(pool):
         print(f"{name:<8} " + "; ".join(cells), flush=True)
 
 
+def neighbour_job(task):
+    name, seed = task
+    return depth(name, seed, 0, neighbours=True)[1]
+
+
+def study_neighbours(pool):
+    print("Loss of the data in bins 599 and 602, data sets 100 to 147 without a prefix (median / max, dB)")
+    for name in ("spec", "release-2.2"):
+        losses = np.array(pool.map(neighbour_job, [(name, seed) for seed in range(100, 148)]))
+        print(f"{name:<12} bin 599: {np.median(losses[:, 0]):.2f} / {losses[:, 0].max():.2f}; "
+              f"bin 602: {np.median(losses[:, 1]):.2f} / {losses[:, 1].max():.2f}", flush=True)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("study", nargs="?", default="all",
-                        choices=("rules", "offsets", "conditions", "detector", "all"))
+                        choices=("rules", "offsets", "conditions", "neighbours", "detector", "all"))
     parser.add_argument("--processes", type=int, default=8)
     args = parser.parse_args()
 
@@ -469,6 +524,8 @@ def main():
             study_offsets(pool)
         if args.study in ("conditions", "all"):
             study_conditions(pool)
+        if args.study in ("neighbours", "all"):
+            study_neighbours(pool)
         if args.study in ("detector", "all"):
             study_detector(pool)
 

@@ -236,11 +236,11 @@ def acquire(trackers):
 
 
 def offcentre(trackers):
-    """Carrier 25 kHz off a bin centre at 79% valid, trimmed.
-
-    With MU 10, TRIM_STEP 1024 and TRIM_INTERVAL 2 the carrier is cancelled
-    by 33 dB over its tenth to fourteenth frames in the model, and the two
-    neighbouring bins lose less than 0.3 dB of their data.
+    """Carrier 25 kHz off a bin centre at 79% valid, with a 192-sample
+    prefix, MU 10 and the frequency estimate on (TRIM_STEP 1024,
+    TRIM_INTERVAL 2). The model's self-test and make depth-study measure
+    the depth of such cases; this one holds the block to the model's bins
+    through the estimate's first, second and tracking changes.
     """
     source = Source(303)
     source.add_carrier(600.5, 1400.0)
@@ -260,10 +260,11 @@ def depth(trackers):
     with 1000 times the power that the data puts in one bin, QPSK data on
     every bin at 3000 rms per part, no prefix, 1024 samples in 1300 cycles,
     MU 10, TRIM_STEP 1024, TRIM_INTERVAL 2 and PERS_LIMIT 1. The allocator
-    starts the tracker in the fifth frame. The model's self-test measures
-    the depth of such cases; this one holds the block to the model's bins.
+    starts the tracker in the fifth frame. Data set 400 is the model
+    self-test's depth case of that seed (27.2 dB; release 2.2's trim left it
+    at 24.8 dB); this case holds the block to the model's bins on it.
     """
-    rng = np.random.default_rng(505)
+    rng = np.random.default_rng(400)
     symbols = []
     for _ in range(14):
         points = (rng.choice([-1.0, 1.0], m.POINTS) + 1j * rng.choice([-1.0, 1.0], m.POINTS)) / np.sqrt(2)

@@ -20,9 +20,19 @@ POINTS = 2048
 FRAME_MASK = 0xFFFF
 FLUSH_FRAMES = 3
 
-# trim points after which a tracker's trim step halves, then halves again
-TRIM_FIRST = 1536
-TRIM_SECOND = 2048
+# frequency estimate (design specification, "Frequency estimate")
+SEGMENT = 512
+ESTIMATE_DELAY = 64
+FIRST_ESTIMATE = 2048 + ESTIMATE_DELAY
+SECOND_ESTIMATE = 10240 + ESTIMATE_DELAY
+TRACK_EVERY = 1024
+CORDIC_STEPS = 18
+ATAN_TABLE = [round(math.atan(2.0 ** -i) / (2 * math.pi) * 2 ** 20) for i in range(CORDIC_STEPS)]
+COEFF_SHIFT = 30
+# slope weights of the phase differences, k (N - k) for k = 1 to N - 1,
+# scaled by 2^30 / (512 * N (N^2 - 1) / 6) and rounded
+SLOPE_20 = [round(k * (20 - k) * 2 ** COEFF_SHIFT / (SEGMENT * 1330)) for k in range(1, 20)]
+SLOPE_16 = [round(k * (16 - k) * 2 ** COEFF_SHIFT / (SEGMENT * 680)) for k in range(1, 16)]
 
 # stimulus record kinds
 SAMPLE = 0
@@ -305,7 +315,8 @@ def apply_taper(window_r, window_i, prefix_r, prefix_i, length, taken):
 class Tracker:
     __slots__ = ("active", "reserved", "bin", "phase", "freq", "acc_i", "acc_q",
                  "miss", "count", "last_i", "last_q", "pending_i", "pending_q",
-                 "trims", "trim_count")
+                 "trims", "trim_count", "stage", "seg_i", "seg_q", "half_i", "half_q",
+                 "first_angle", "first_change", "middle", "last_phase", "diffs", "offset")
 
     def __init__(self):
         self.active = False
@@ -326,6 +337,45 @@ class Tracker:
         self.pending_q = [0] * 9
         self.trims = []
         self.trim_count = 0
+        # frequency estimate
+        self.stage = 0
+        self.seg_i = 0
+        self.seg_q = 0
+        self.half_i = 0
+        self.half_q = 0
+        self.first_angle = 0
+        self.first_change = 0
+        self.middle = 0
+        self.last_phase = 0
+        self.diffs = []
+        self.offset = 0
+
+
+def signed_bits(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def angle16(x, y):
+    """Angle of (x, y) in units of 2^-16 turn, 0 to 65535, by the CORDIC of
+    the design specification: a half turn for x < 0, then 18 vectoring steps
+    with an angle kept in units of 2^-20 turn, rounded to 16 bits."""
+    z = 0
+    if x < 0:
+        x, y, z = -x, -y, 1 << 19
+    for i in range(CORDIC_STEPS):
+        if y >= 0:
+            x, y, z = x + (y >> i), y - (x >> i), z + ATAN_TABLE[i]
+        else:
+            x, y, z = x - (y >> i), y + (x >> i), z - ATAN_TABLE[i]
+    return ((z + 8) >> 4) & 0xFFFF
+
+
+def slope_offset(diffs, weights):
+    """Offset of the frequency word from the bin centre that the phase
+    differences of the segments ask for, rounded half up."""
+    total = sum(d * w for d, w in zip(diffs, weights))
+    return (total + (1 << (COEFF_SHIFT - 1))) >> COEFF_SHIFT
 
 
 class Canceller:
@@ -335,25 +385,68 @@ class Canceller:
         self.mu = 9
         self.trim_step = 0
         self.trim_interval = 8
-        # called for each valid sample of each active tracker with the
-        # tracker, e, c and A; model/depth_study.py uses it, the block has none
+        # Design studies (model/depth_study.py) may set these: sample_hook
+        # is called for each valid sample of each active tracker with the
+        # tracker, e, c and A; trim_rule(tracker, cross), when set, takes the
+        # place of the frequency estimate with a trim at every 2^TRIM_INTERVAL
+        # valid samples from the rotation of A. The block has neither.
         self.sample_hook = None
+        self.trim_rule = None
 
-    def trim_rule(self, tracker, cross):
-        """Frequency step and phase kick of a trim point, from the sign of
-        cross and the number of trim points the tracker has passed since its
-        start (tracker.trim_count). The step halves after the tracker's first
-        1536 trim points and again after 2048. Each trim also moves the phase
-        by 1024 times the step, which damps the loop that the trim closes
-        around the accumulator's lag. model/depth_study.py puts other rules
-        here."""
-        trims = tracker.trim_count
-        step = self.trim_step >> (2 if trims >= TRIM_SECOND else 1 if trims >= TRIM_FIRST else 0)
-        if cross > 0:
-            return step, step << 10
-        if cross < 0:
-            return -step, -(step << 10)
-        return 0, 0
+    def estimate_sample(self, tracker, t, e_i, e_q, c_i, c_q, amp_i, amp_q):
+        """Frequency estimate of the design specification for one valid
+        sample of an active tracker, before its count steps. Returns the
+        change of f and the phase kick due at this sample, or None."""
+        n = tracker.count
+        position = n % SEGMENT
+        turned_i = ((e_i * c_i + e_q * c_q) >> 15) + amp_i
+        turned_q = ((e_q * c_i - e_i * c_q) >> 15) + amp_q
+        if position == 0:
+            tracker.seg_i = turned_i
+            tracker.seg_q = turned_q
+        else:
+            tracker.seg_i += turned_i
+            tracker.seg_q += turned_q
+        start_word = (tracker.bin << 21) & 0xFFFFFFFF
+        if position == SEGMENT // 2:
+            tracker.middle = (tracker.phase - start_word * n) & 0xFFFFFFFF
+        if position == SEGMENT - 1:
+            segment = (n // SEGMENT) % 128
+            phase = ((angle16(tracker.seg_i, tracker.seg_q) << 16) + tracker.middle) & 0xFFFFFFFF
+            if segment > 0 or tracker.stage > 0:
+                tracker.diffs = (tracker.diffs + [signed_bits(phase - tracker.last_phase, 32)])[-19:]
+            tracker.last_phase = phase
+            if tracker.stage == 0 and segment < 4:
+                if segment in (0, 2):
+                    tracker.half_i = tracker.seg_i
+                    tracker.half_q = tracker.seg_q
+                else:
+                    tracker.half_i += tracker.seg_i
+                    tracker.half_q += tracker.seg_q
+                    angle = angle16(tracker.half_i, tracker.half_q)
+                    if segment == 1:
+                        tracker.first_angle = angle
+                    else:
+                        tracker.first_change = signed_bits(angle - tracker.first_angle, 16) * 64
+            if tracker.stage == 1 and segment == 19:
+                tracker.offset = slope_offset(tracker.diffs, SLOPE_20)
+            if tracker.stage == 2 and segment % 2 == 1:
+                tracker.offset = slope_offset(tracker.diffs[-15:], SLOPE_16)
+        count = (n + 1) & 0xFFFF
+        change = None
+        if tracker.stage == 0 and count == FIRST_ESTIMATE:
+            tracker.stage = 1
+            change = (tracker.first_change, 0)
+        elif tracker.stage == 1 and count == SECOND_ESTIMATE:
+            tracker.stage = 2
+            target = signed_bits(start_word + tracker.offset - tracker.freq, 32)
+            change = (target, target << (self.mu + 1))
+        elif tracker.stage == 2 and count % TRACK_EVERY == ESTIMATE_DELAY:
+            target = signed_bits(start_word + tracker.offset - tracker.freq, 32) >> 1
+            change = (target, target << (self.mu + 1))
+        if change is None or self.trim_step == 0:
+            return None
+        return change
 
     def release_all(self):
         for tracker in self.trackers:
@@ -405,8 +498,12 @@ class Canceller:
                     self.sample_hook(tracker, e_i, e_q, c_i, c_q, amp_i, amp_q)
                 tracker.pending_i[slot_now] = (e_i * c_i + e_q * c_q) >> mu
                 tracker.pending_q[slot_now] = (e_q * c_i - e_i * c_q) >> mu
+                if self.trim_rule is None:
+                    change = self.estimate_sample(tracker, t, e_i, e_q, c_i, c_q, amp_i, amp_q)
+                    if change is not None:
+                        tracker.trims.append((t + 4,) + change)
                 tracker.count = (tracker.count + 1) & 0xFFFF
-                if tracker.count % (1 << self.trim_interval) == 0:
+                if self.trim_rule is not None and tracker.count % (1 << self.trim_interval) == 0:
                     cross = tracker.last_i * amp_q - tracker.last_q * amp_i
                     tracker.last_i = amp_i
                     tracker.last_q = amp_q

@@ -1,5 +1,6 @@
 """Self-tests of the reference model."""
 
+import re
 import sys
 from pathlib import Path
 
@@ -170,7 +171,7 @@ def depth_case(seed, cp):
     return depth, model.frames[3].ingress, model.frames[4].ingress
 
 
-@pytest.mark.parametrize("seed, cp", [(seed, 0) for seed in range(4)]
+@pytest.mark.parametrize("seed, cp", [(seed, 0) for seed in range(4)] + [(400, 0), (263, 0)]
                          + [(seed, 192) for seed in range(4, 8)] + [(8, 64), (9, 640)])
 def test_offcentre_carrier_depth(seed, cp):
     depth, before, first = depth_case(seed, cp)
@@ -249,3 +250,76 @@ def test_flagged_bin_leaves_erased():
     words = model.expect_words()[:m.POINTS]
     assert (words[300] >> 44) & 3 == 3
     assert all((word >> 44) & 3 == 0 for bin_index, word in enumerate(words) if bin_index != 300)
+
+
+# frequency estimate
+
+def rtl_estimate_constants(path):
+    """The CORDIC angles and slope weights written in the tracker RTL, in
+    the order of their indices (a weight given for two indices counts for
+    both)."""
+    text = Path(path).read_text()
+    atan = {}
+    weights = {False: {}, True: {}}
+    body = text[text.index("function automatic logic [19:0] atan_step"):text.index("endfunction")]
+    for index, value in re.findall(r"5'd(\d+): return 20'd(\d+);", body):
+        atan[int(index)] = int(value)
+    start = text.index("function automatic logic [17:0] slope_weight")
+    body = text[start:text.index("endfunction", start)]
+    twenty, sixteen = body.split("end else begin")
+    for part, key in ((twenty, False), (sixteen, True)):
+        for indices, value in re.findall(r"((?:5'd\d+, )*5'd\d+): return 18'd(\d+);", part):
+            for index in re.findall(r"5'd(\d+)", indices):
+                weights[key][int(index)] = int(value)
+    return ([atan.get(i) for i in range(max(atan) + 1)],
+            [weights[False].get(i, 0) for i in range(19)],
+            [weights[True].get(i, 0) for i in range(19)])
+
+
+def check_estimate_constants(path):
+    atan, twenty, sixteen = rtl_estimate_constants(path)
+    assert atan == m.ATAN_TABLE
+    assert twenty == m.SLOPE_20
+    assert sixteen == [0] * 4 + m.SLOPE_16
+
+
+def test_estimate_constants_match_rtl():
+    check_estimate_constants(Path(__file__).resolve().parent.parent / "rtl" / "ins_tracker.sv")
+
+
+def test_angle_within_one_unit():
+    """Sums of magnitude 2^16 to 2^28 (a segment of a carrier at the lock
+    threshold and up)."""
+    rng = np.random.default_rng(7)
+    for _ in range(4000):
+        angle = rng.uniform(0, 2 * np.pi)
+        radius = 2 ** rng.uniform(16, 28)
+        x = int(round(radius * np.cos(angle)))
+        y = int(round(radius * np.sin(angle)))
+        exact = np.arctan2(y, x) / (2 * np.pi) * 65536
+        error = (m.angle16(x, y) - exact + 32768) % 65536 - 32768
+        assert abs(error) <= 1, (x, y, m.angle16(x, y), exact)
+
+
+def test_estimate_follows_offcentre_carrier():
+    """A lone carrier at bin 400.3: the first change brings f within 0.05
+    bin, the second within 0.005, and the tracking changes keep it there."""
+    model = make_model(MU=10, TRIM_STEP=1, CTRL=1)
+    reserve(model, 0, 400)
+    n = np.arange(12 * m.POINTS)
+    carrier = 3000 * np.exp(2j * np.pi * 400.3 * n / m.POINTS + 0.7j)
+    words = []
+    estimate = model.canceller.estimate_sample
+
+    def watch(tracker, *args):
+        change = estimate(tracker, *args)
+        if change is not None:
+            words.append((tracker.count + 1, ((tracker.freq + change[0]) % 2 ** 32) / 2 ** 21))
+        return change
+
+    model.canceller.estimate_sample = watch
+    feed(model, carrier, m.POINTS)
+    counts = [count for count, _ in words]
+    assert counts[:3] == [m.FIRST_ESTIMATE, m.SECOND_ESTIMATE, m.SECOND_ESTIMATE + m.TRACK_EVERY]
+    assert abs(words[0][1] - 400.3) < 0.05
+    assert all(abs(word - 400.3) < 0.005 for _, word in words[1:])

@@ -364,7 +364,6 @@ module ins
     .clear             (clear),
     .cfg_mu            (cfg_mu),
     .cfg_trim_step     (cfg_trim_step),
-    .cfg_trim_interval (cfg_trim_interval),
     .cfg_lock_thr      (cfg_lock_thr),
     .cfg_retire_syms   (cfg_retire_syms),
     .s_valid           (s_valid),

@@ -4,8 +4,9 @@
 // A = a >>> 16, stages 2 to 4 (gather, sum, subtract) sit in the canceller,
 // stage 5 registers the broadcast residual, stages 6 and 7 form g >>> MU and
 // stage 8 accumulates, so an update reaches a exactly 9 cycles after its
-// sample was at stage 0. Start, retirement and the frequency trim are
-// decided at stage 1, outside the loop.
+// sample was at stage 0. Start, retirement and the frequency estimate's
+// changes are decided at stage 1, outside the loop; the estimate's sums are
+// taken at stage 7, from g and the A of the same sample.
 module ins_tracker
   import ins_pkg::*;
 (
@@ -14,7 +15,6 @@ module ins_tracker
   input  logic             clear,
   input  logic [3:0]       cfg_mu,
   input  logic [15:0]      cfg_trim_step,
-  input  logic [3:0]       cfg_trim_interval,
   input  logic [15:0]      cfg_lock_thr,
   input  logic [3:0]       cfg_retire_syms,
   input  logic             in_valid,
@@ -36,7 +36,6 @@ module ins_tracker
   logic [15:0] trim_step;
   logic [15:0] lock_thr;
   logic [3:0]  retire_syms;
-  logic [15:0] interval_mask;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -44,20 +43,19 @@ module ins_tracker
       trim_step <= '0;
       lock_thr <= '0;
       retire_syms <= '0;
-      interval_mask <= '0;
     end else begin
       mu <= cfg_mu;
       trim_step <= cfg_trim_step;
       lock_thr <= cfg_lock_thr;
       retire_syms <= cfg_retire_syms;
-      interval_mask <= 16'((17'd1 << cfg_trim_interval) - 17'd1);
     end
   end
 
-  // NCO, with the phase kick of a trim added in the cycle its frequency step lands
+  // NCO, with the phase kick of an estimate added in the cycle its change of
+  // frequency lands
   logic [31:0]        phase;
   logic [31:0]        freq;
-  logic signed [26:0] kick;
+  logic [31:0]        kick;
   logic [31:0]        phase_next;
   logic [9:0]         sin_index;
   logic [9:0]         cos_index;
@@ -66,7 +64,7 @@ module ins_tracker
     if (start) begin
       phase_next = in_valid ? {bin, 21'd0} : 32'd0;
     end else begin
-      phase_next = phase + (in_valid ? freq : 32'd0) + {{5{kick[26]}}, kick};
+      phase_next = phase + (in_valid ? freq : 32'd0) + kick;
     end
   end
 
@@ -179,27 +177,15 @@ module ins_tracker
   assign amp_i = acc_i[31:16];
   assign amp_q = acc_q[31:16];
 
-  // trim point at stage 1
+  // valid samples counted at stage 1 from the start
   logic [15:0] count;
-  logic        trim;
-  logic        trim_point;
 
-  // A valid sample at stage 1 is at a trim point when the low interval bits
-  // of its count are all ones before the increment. Forwarding needs no more
-  // than that, because a start, clear or retirement drops the next turn.
-  assign trim_point = valid_1 && ((count & interval_mask) == interval_mask);
-
-  // stage 0: rebuild, lock level and trim cross product
+  // stage 0: rebuild and lock level
   logic signed [16:0] rebuilt_i;
   logic signed [16:0] rebuilt_q;
   logic [16:0]        level;
   logic signed [15:0] amp_i_1;
   logic signed [15:0] amp_q_1;
-  logic signed [31:0] turn;
-  logic signed [15:0] prior_i;
-  logic signed [15:0] prior_q;
-  logic signed [15:0] prior_use_i;
-  logic signed [15:0] prior_use_q;
   logic [16:0]        magnitude_i;
   logic [16:0]        magnitude_q;
   logic signed [16:0] rounded_i;
@@ -209,19 +195,7 @@ module ins_tracker
   assign rounded_i = 17'((32'(amp_i) * 32'(carrier_i[0]) - 32'(amp_q) * 32'(carrier_q[0]) + 32'sd16384) >>> 15);
   assign rounded_q = 17'((32'(amp_i) * 32'(carrier_q[0]) + 32'(amp_q) * 32'(carrier_i[0]) + 32'sd16384) >>> 15);
 
-  // When the sample at stage 1 is a trim point, its amplitude is taken here
-  // in the cycle before it lands in the prior register, whatever the
-  // interval was when the sample at stage 0 was counted.
   always_comb begin
-    prior_use_i = prior_i;
-    prior_use_q = prior_q;
-    if (start_1) begin
-      prior_use_i = '0;
-      prior_use_q = '0;
-    end else if (trim_point) begin
-      prior_use_i = amp_i_1;
-      prior_use_q = amp_q_1;
-    end
     magnitude_i = amp_i[15] ? 17'd0 - {amp_i[15], amp_i} : {1'b0, amp_i};
     magnitude_q = amp_q[15] ? 17'd0 - {amp_q[15], amp_q} : {1'b0, amp_q};
   end
@@ -233,14 +207,12 @@ module ins_tracker
       level <= '0;
       amp_i_1 <= '0;
       amp_q_1 <= '0;
-      turn <= '0;
     end else begin
       rebuilt_i <= rounded_i;
       rebuilt_q <= rounded_q;
       level <= magnitude_i + magnitude_q;
       amp_i_1 <= amp_i;
       amp_q_1 <= amp_q;
-      turn <= 32'(prior_use_i) * 32'(amp_q) - 32'(prior_use_q) * 32'(amp_i);
     end
   end
 
@@ -280,83 +252,114 @@ module ins_tracker
   assign active = active_state;
   assign busy = active_state || start_lookup || start_0 || start_1;
 
-  // stage 1: frequency trim
+  // stage 1: the frequency estimate's changes (design specification,
+  // "Frequency estimate"). The first lands after 2112 valid samples, the
+  // second after 10304 and then one after every further 1024. Each is
+  // worked out by the estimate unit below from sums that end 64 samples
+  // earlier, and is held ready here.
+  localparam logic [15:0] FIRST_COUNT = 16'd2112;
+  localparam logic [15:0] SECOND_COUNT = 16'd10304;
+
   logic [15:0] count_next;
   logic        counted;
-  logic        trim_up;
-  logic        trim_down;
+  logic        due;
+  logic        change;
+  logic [1:0]  est_stage;
+  logic [31:0] first_change;
+  logic [31:0] offset;
+  logic [31:0] freq_offset;
+  logic [31:0] target;
+  logic [31:0] delta;
+  logic [31:0] kick_next;
 
   assign counted = valid_1 && holds;
   assign count_next = start_1 ? 16'd1 : count + 16'd1;
-  assign trim = counted && !(start || discard) && ((count_next & interval_mask) == 16'd0);
-  assign trim_up = trim && !turn[31] && (turn != 32'sd0);
-  assign trim_down = trim && turn[31];
+  always_comb begin
+    case (est_stage)
+      2'd0: due = count_next == FIRST_COUNT;
+      2'd1: due = count_next == SECOND_COUNT;
+      default: due = count_next[9:0] == 10'd64;
+    endcase
+  end
+  assign change = counted && !(start || discard) && due;
+  assign kick_next = (est_stage == 2'd0) ? 32'd0 : 32'(delta << ({1'b0, mu} + 5'd1));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= '0;
-      prior_i <= '0;
-      prior_q <= '0;
+      est_stage <= '0;
     end else begin
       if (counted) begin
         count <= count_next;
       end
-      if (trim) begin
-        prior_i <= amp_i_1;
-        prior_q <= amp_q_1;
-      end else if (start_1) begin
-        prior_i <= '0;
-        prior_q <= '0;
+      if (start_1) begin
+        est_stage <= 2'd0;
+      end else if (change && est_stage != 2'd2) begin
+        est_stage <= est_stage + 2'd1;
       end
     end
   end
 
-  // The step halves after the tracker's first 1536 trim points and again
-  // after 2048, so it pulls in fast and then wanders little. Each trim also
-  // kicks the phase by 1024 steps, which damps the loop that the trim closes
-  // around the accumulator's lag.
-  logic [11:0] trim_count;
-  logic [15:0] step;
-  logic [31:0] freq_up;
-  logic [31:0] freq_down;
-
-  always_comb begin
-    if (trim_count[11]) begin
-      step = trim_step >> 2;
-    end else if (trim_count[10] && trim_count[9]) begin
-      step = trim_step >> 1;
-    end else begin
-      step = trim_step;
-    end
-  end
-
-  assign freq_up = freq + {16'd0, step};
-  assign freq_down = freq - {16'd0, step};
-
+  // The change is held ready from the estimate unit's results: the new
+  // offset of f from the bin centre less the present one, or half of that
+  // once the tracker follows the carrier. f and the offset are steady for
+  // far longer than the two cycles these registers take.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      trim_count <= '0;
-    end else if (start_0) begin
-      trim_count <= '0;
-    end else if (trim && !trim_count[11]) begin
-      trim_count <= trim_count + 12'd1;
+      target <= '0;
+      delta <= '0;
+    end else begin
+      target <= offset - freq_offset;
+      case (est_stage)
+        2'd0: delta <= first_change;
+        2'd1: delta <= target;
+        default: delta <= {target[31], target[31:1]};
+      endcase
     end
   end
 
+  // TRIM_STEP = 0 keeps f where it is; the estimate runs on.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       freq <= '0;
+      freq_offset <= '0;
       kick <= '0;
     end else begin
       kick <= '0;
       if (start) begin
         freq <= {bin, 21'd0};
-      end else if (trim_up) begin
-        freq <= freq_up;
-        kick <= $signed({1'b0, step, 10'd0});
-      end else if (trim_down) begin
-        freq <= freq_down;
-        kick <= -$signed({1'b0, step, 10'd0});
+        freq_offset <= '0;
+      end else if (change && trim_step != 16'd0) begin
+        freq <= freq + delta;
+        freq_offset <= freq_offset + delta;
+        kick <= kick_next;
+      end
+    end
+  end
+
+  // phase of the NCO less the bin centre's, phi - f0 n, kept beside phi,
+  // and taken at the middle sample of each 512 (NCO stage)
+  logic [31:0] drift;
+  logic [8:0]  position_nco;
+  logic [31:0] middle;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drift <= '0;
+      position_nco <= '0;
+      middle <= '0;
+    end else begin
+      if (start) begin
+        drift <= '0;
+        position_nco <= in_valid ? 9'd1 : 9'd0;
+      end else begin
+        drift <= drift + (in_valid ? freq_offset : 32'd0) + kick;
+        if (in_valid) begin
+          position_nco <= position_nco + 9'd1;
+        end
+      end
+      if (in_valid && !start && position_nco == 9'd256) begin
+        middle <= drift;
       end
     end
   end
@@ -414,6 +417,291 @@ module ins_tracker
     end else begin
       step_i <= gradient_i >>> mu;
       step_q <= gradient_q >>> mu;
+    end
+  end
+
+  // The estimate unit (design specification, "Frequency estimate"). At
+  // stage 7 each valid sample adds x c* = (g >>> 15) + A, its input turned
+  // down by the tracker's own NCO, to the sum of its segment of 512 samples
+  // from the start. At the end of a segment a sequencer finds the angle of
+  // the sum by CORDIC (and, in the first four segments, of the sums of
+  // segments 0 and 1 and of 2 and 3), forms the segment's phase from it and
+  // the NCO's phase offset at the segment's middle sample, keeps the last 19
+  // differences of those phases, and at the end of segment 19 and of every
+  // odd segment after it weighs them into an offset of f from the bin
+  // centre. It takes at most 60 cycles; the change that uses a result is due
+  // 64 samples after the segment's end.
+  logic [7:2]         first_s;
+  logic signed [15:0] amp_i_s [2:7];
+  logic signed [15:0] amp_q_s [2:7];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_s <= '0;
+      for (int stage = 2; stage < 8; stage++) begin
+        amp_i_s[stage] <= '0;
+        amp_q_s[stage] <= '0;
+      end
+    end else begin
+      if (clear || start_lookup) begin
+        first_s <= '0;
+      end else begin
+        first_s[2] <= start_1;
+        first_s[7:3] <= first_s[6:2];
+      end
+      amp_i_s[2] <= amp_i_1;
+      amp_q_s[2] <= amp_q_1;
+      for (int stage = 3; stage < 8; stage++) begin
+        amp_i_s[stage] <= amp_i_s[stage - 1];
+        amp_q_s[stage] <= amp_q_s[stage - 1];
+      end
+    end
+  end
+
+  // stage 7: segment sums
+  logic [15:0]        count_7;
+  logic [8:0]         position_7;
+  logic [6:0]         segment_7;
+  logic signed [17:0] turned_i;
+  logic signed [17:0] turned_q;
+  logic signed [26:0] segment_i;
+  logic signed [26:0] segment_q;
+  logic signed [26:0] segment_sum_i;
+  logic signed [26:0] segment_sum_q;
+  logic               ending;
+
+  assign position_7 = first_s[7] ? 9'd0 : count_7[8:0];
+  assign segment_7 = first_s[7] ? 7'd0 : count_7[15:9];
+  assign turned_i = 18'(gradient_i >>> 15) + 18'(amp_i_s[7]);
+  assign turned_q = 18'(gradient_q >>> 15) + 18'(amp_q_s[7]);
+  assign segment_sum_i = ((position_7 == 9'd0) ? 27'sd0 : segment_i) + 27'(turned_i);
+  assign segment_sum_q = ((position_7 == 9'd0) ? 27'sd0 : segment_q) + 27'(turned_q);
+  assign ending = update[7] && (position_7 == 9'd511);
+
+  // what the sequencer does at the end of a segment
+  localparam logic [1:0] SLOPE_NONE = 2'd0;
+  localparam logic [1:0] SLOPE_TWENTY = 2'd1;
+  localparam logic [1:0] SLOPE_SIXTEEN = 2'd2;
+
+  logic signed [26:0] full_i;
+  logic signed [26:0] full_q;
+  logic signed [27:0] half_i;
+  logic signed [27:0] half_q;
+  logic               job;
+  logic               job_half;
+  logic               job_first;
+  logic               job_difference;
+  logic [1:0]         job_slope;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_7 <= '0;
+      segment_i <= '0;
+      segment_q <= '0;
+      full_i <= '0;
+      full_q <= '0;
+      half_i <= '0;
+      half_q <= '0;
+      job <= 1'b0;
+      job_half <= 1'b0;
+      job_first <= 1'b0;
+      job_difference <= 1'b0;
+      job_slope <= SLOPE_NONE;
+    end else begin
+      job <= ending && !(clear || start_lookup);
+      if (update[7]) begin
+        count_7 <= first_s[7] ? 16'd1 : count_7 + 16'd1;
+        segment_i <= segment_sum_i;
+        segment_q <= segment_sum_q;
+      end
+      if (ending) begin
+        full_i <= segment_sum_i;
+        full_q <= segment_sum_q;
+        if (est_stage == 2'd0 && segment_7 < 7'd4) begin
+          half_i <= (segment_7[0] ? half_i : 28'sd0) + 28'(segment_sum_i);
+          half_q <= (segment_7[0] ? half_q : 28'sd0) + 28'(segment_sum_q);
+        end
+        job_half <= est_stage == 2'd0 && segment_7 < 7'd4 && segment_7[0];
+        job_first <= segment_7 == 7'd1;
+        job_difference <= segment_7 != 7'd0 || est_stage != 2'd0;
+        if (est_stage == 2'd1 && segment_7 == 7'd19) begin
+          job_slope <= SLOPE_TWENTY;
+        end else if (est_stage == 2'd2 && segment_7[0]) begin
+          job_slope <= SLOPE_SIXTEEN;
+        end else begin
+          job_slope <= SLOPE_NONE;
+        end
+      end
+    end
+  end
+
+  // CORDIC, one vectoring step a cycle, the angle in units of 2^-20 turn
+  function automatic logic [19:0] atan_step(input logic [4:0] index);
+    case (index)
+      5'd0: return 20'd131072;
+      5'd1: return 20'd77376;
+      5'd2: return 20'd40884;
+      5'd3: return 20'd20753;
+      5'd4: return 20'd10417;
+      5'd5: return 20'd5213;
+      5'd6: return 20'd2607;
+      5'd7: return 20'd1304;
+      5'd8: return 20'd652;
+      5'd9: return 20'd326;
+      5'd10: return 20'd163;
+      5'd11: return 20'd81;
+      5'd12: return 20'd41;
+      5'd13: return 20'd20;
+      5'd14: return 20'd10;
+      5'd15: return 20'd5;
+      5'd16: return 20'd3;
+      5'd17: return 20'd1;
+      default: return 20'd0;
+    endcase
+  endfunction
+
+  // slope weights k (N - k) 2^30 / (512 N (N^2 - 1) / 6), rounded, for the
+  // 19 differences of twenty segments and, after four zeros, the last 15
+  // of sixteen
+  function automatic logic [17:0] slope_weight(input logic sixteen, input logic [4:0] index);
+    if (!sixteen) begin
+      case (index)
+        5'd0, 5'd18: return 18'd29959;
+        5'd1, 5'd17: return 18'd56765;
+        5'd2, 5'd16: return 18'd80417;
+        5'd3, 5'd15: return 18'd100916;
+        5'd4, 5'd14: return 18'd118260;
+        5'd5, 5'd13: return 18'd132452;
+        5'd6, 5'd12: return 18'd143489;
+        5'd7, 5'd11: return 18'd151373;
+        5'd8, 5'd10: return 18'd156104;
+        5'd9: return 18'd157681;
+        default: return 18'd0;
+      endcase
+    end else begin
+      case (index)
+        5'd4, 5'd18: return 18'd46261;
+        5'd5, 5'd17: return 18'd86353;
+        5'd6, 5'd16: return 18'd120278;
+        5'd7, 5'd15: return 18'd148034;
+        5'd8, 5'd14: return 18'd169623;
+        5'd9, 5'd13: return 18'd185043;
+        5'd10, 5'd12: return 18'd194295;
+        5'd11: return 18'd197379;
+        default: return 18'd0;
+      endcase
+    end
+  endfunction
+
+  localparam logic [1:0] SEQ_IDLE = 2'd0;
+  localparam logic [1:0] SEQ_HALF = 2'd1;
+  localparam logic [1:0] SEQ_SEGMENT = 2'd2;
+  localparam logic [1:0] SEQ_SLOPE = 2'd3;
+  localparam int CORDIC_STEPS = 18;
+  localparam int DIFFERENCES = 19;
+
+  logic [1:0]         seq;
+  logic [4:0]         seq_step;
+  logic signed [29:0] cordic_x;
+  logic signed [29:0] cordic_y;
+  logic [19:0]        cordic_z;
+  logic [15:0]        angle;
+  logic [15:0]        first_angle;
+  logic [15:0]        angle_turn;
+  logic [31:0]        segment_phase;
+  logic [31:0]        last_phase;
+  logic [31:0]        difference [DIFFERENCES];
+  logic               store_shift;
+  logic               store_new;
+  logic signed [49:0] product;
+  logic signed [55:0] slope_sum;
+  logic signed [55:0] slope_rounded;
+
+  assign angle = 16'((cordic_z + 20'd8) >> 4);
+  assign angle_turn = angle - first_angle;
+  assign segment_phase = {angle, 16'd0} + middle;
+  assign store_new = (seq == SEQ_SEGMENT) && (seq_step == 5'(CORDIC_STEPS)) && job_difference;
+  assign store_shift = store_new || ((seq == SEQ_SLOPE) && (seq_step < 5'(DIFFERENCES)));
+  assign slope_rounded = slope_sum + 56'sd536870912;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < DIFFERENCES; k++) begin
+        difference[k] <= '0;
+      end
+    end else if (store_shift) begin
+      for (int k = 0; k < DIFFERENCES - 1; k++) begin
+        difference[k] <= difference[k + 1];
+      end
+      difference[DIFFERENCES - 1] <= store_new ? segment_phase - last_phase : difference[0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seq <= SEQ_IDLE;
+      seq_step <= '0;
+      cordic_x <= '0;
+      cordic_y <= '0;
+      cordic_z <= '0;
+      first_angle <= '0;
+      first_change <= '0;
+      last_phase <= '0;
+      product <= '0;
+      slope_sum <= '0;
+      offset <= '0;
+    end else if (clear || start_lookup) begin
+      seq <= SEQ_IDLE;
+      seq_step <= '0;
+    end else begin
+      if ((seq == SEQ_IDLE && job) || (seq == SEQ_HALF && seq_step == 5'(CORDIC_STEPS))) begin
+        // load the sum, turned by a half turn when its I part is negative
+        logic signed [29:0] load_i;
+        logic signed [29:0] load_q;
+        load_i = (seq == SEQ_IDLE && job_half) ? 30'(half_i) : 30'(full_i);
+        load_q = (seq == SEQ_IDLE && job_half) ? 30'(half_q) : 30'(full_q);
+        cordic_x <= load_i[29] ? -load_i : load_i;
+        cordic_y <= load_i[29] ? -load_q : load_q;
+        cordic_z <= load_i[29] ? 20'h80000 : 20'h00000;
+        seq <= (seq == SEQ_IDLE && job_half) ? SEQ_HALF : SEQ_SEGMENT;
+        seq_step <= '0;
+        if (seq == SEQ_HALF) begin
+          if (job_first) begin
+            first_angle <= angle;
+          end else begin
+            first_change <= 32'(signed'(angle_turn)) <<< 6;
+          end
+        end
+      end else if ((seq == SEQ_HALF || seq == SEQ_SEGMENT) && seq_step < 5'(CORDIC_STEPS)) begin
+        if (!cordic_y[29]) begin
+          cordic_x <= cordic_x + (cordic_y >>> seq_step);
+          cordic_y <= cordic_y - (cordic_x >>> seq_step);
+          cordic_z <= cordic_z + atan_step(seq_step);
+        end else begin
+          cordic_x <= cordic_x - (cordic_y >>> seq_step);
+          cordic_y <= cordic_y + (cordic_x >>> seq_step);
+          cordic_z <= cordic_z - atan_step(seq_step);
+        end
+        seq_step <= seq_step + 5'd1;
+      end else if (seq == SEQ_SEGMENT) begin
+        last_phase <= segment_phase;
+        seq <= (job_slope == SLOPE_NONE) ? SEQ_IDLE : SEQ_SLOPE;
+        seq_step <= '0;
+        slope_sum <= '0;
+      end else if (seq == SEQ_SLOPE) begin
+        // weigh the oldest difference while the store turns round once
+        if (seq_step < 5'(DIFFERENCES)) begin
+          product <= 50'(signed'(difference[0])) * 50'(signed'({1'b0, slope_weight(job_slope == SLOPE_SIXTEEN, seq_step)}));
+        end
+        if (seq_step >= 5'd1 && seq_step <= 5'(DIFFERENCES)) begin
+          slope_sum <= slope_sum + 56'(product);
+        end
+        if (seq_step == 5'(DIFFERENCES + 1)) begin
+          offset <= 32'(slope_rounded >>> 30);
+          seq <= SEQ_IDLE;
+        end
+        seq_step <= seq_step + 5'd1;
+      end
     end
   end
 

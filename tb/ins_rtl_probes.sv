@@ -195,30 +195,38 @@ module ins_reset_probe (
 
 endmodule
 
-// Frequency trim of a tracker by the rule of the design specification. The
-// sample at stage 0 in cycle t has its valid bit and start from cycle t - 2,
-// its amplitude in acc during t, and its trim shows in freq from t + 2.
-// TRIM_INTERVAL reaches the tracker through registers, so the probe keeps a
-// copy of the trim state for each cycle from two before to two after the
-// sample's own, and fails a move of f only when no copy gives a trim in that
-// direction. A trim point that every copy shares brings them together again.
-// Only the direction is checked, and a trim may leave f as it is, so that a
-// step that shrinks as the tracker settles still passes.
-module ins_trim_probe (
-  input logic        clk,
-  input logic        rst_n,
-  input logic        in_valid,
-  input logic        start,
-  input logic        active,
-  input logic [3:0]  interval,
-  input logic [15:0] step,
-  input logic [31:0] acc_i,
-  input logic [31:0] acc_q,
-  input logic [31:0] freq
+// Schedule of a tracker's frequency estimate, from the design
+// specification. Cycle t is the cycle whose in_valid and start belong to
+// the sample, and a change that the sample makes lands in freq in t + 4.
+// The tracker's active output shows in t + 4 too whether the sample was
+// held, so the probe takes up sample t at the edge that ends t + 4. It
+// checks when f moves and the kick that comes with each move, not the
+// estimate's values, which the bench cases compare through the residual.
+module ins_estimate_probe (
+  input logic                      clk,
+  input logic                      rst_n,
+  input logic                      in_valid,
+  input logic                      start,
+  input logic                      active,
+  input logic [ins_pkg::BIN_W-1:0] bin,
+  input logic [3:0]                mu,
+  input logic [15:0]               step,
+  input logic [31:0]               freq,
+  input logic [31:0]               phase,
+  input logic [1:0]                seq,
+  input logic                      job
 );
 
-  localparam int DEPTH = 8;
-  localparam int COPIES = 5;
+  localparam int DEPTH = 16;
+  localparam int LANDING = 4;
+  localparam int FIRST_COUNT = 2112;
+  localparam int SECOND_COUNT = 10304;
+  localparam int TRACK_EVERY = 1024;
+  localparam int TRACK_AT = 64;
+  localparam int SEGMENT = 512;
+  localparam int READY_CYCLES = 60;
+  // MU and TRIM_STEP count as they stand two cycles after the sample's own
+  localparam int SETTINGS_AT = 2;
 
   string name = "";
 
@@ -230,30 +238,27 @@ module ins_trim_probe (
   bit          seen_valid [DEPTH];
   bit          seen_start [DEPTH];
   bit          seen_active [DEPTH];
-  logic [3:0]  seen_interval [DEPTH];
+  bit          seen_busy [DEPTH];
+  logic [31:0] seen_centre [DEPTH];
+  logic [3:0]  seen_mu [DEPTH];
   logic [15:0] seen_step [DEPTH];
-  logic signed [15:0] seen_amp_i [DEPTH];
-  logic signed [15:0] seen_amp_q [DEPTH];
   logic [31:0] seen_freq [DEPTH];
+  logic [31:0] seen_phase [DEPTH];
+  logic [31:0] kick_due [DEPTH];
 
   int cycle = 0;
   int settled = 0;
   realtime last_edge = -1.0;
   realtime period = 0.0;
 
-  // trim state of each copy
-  bit started = 1'b0;
-  bit blind = 1'b0;
+  // the tracker as the probe follows it from its start
+  bit following = 1'b0;
   int count = 0;
-  longint prior_i [COPIES];
-  longint prior_q [COPIES];
-  bit alive [COPIES];
+  int segment_end = -1;
+  int late_segment = -1;
+  int due_sample = -100;
+  int due_count = 0;
   int faults = 0;
-
-  // the last counted sample, for the window count
-  int last_sample = -10;
-  bit last_trim = 1'b0;
-  logic [3:0] last_interval = '0;
 
   function automatic int at(input int offset);
     return ((cycle + offset) % DEPTH + DEPTH) % DEPTH;
@@ -261,121 +266,134 @@ module ins_trim_probe (
 
   function automatic void fault(input string message);
     faults++;
-    ins_watch::trim_faults++;
+    ins_watch::change_faults++;
     if (faults <= 4) begin
       ins_watch::fail($sformatf("%s: %s", name, message));
     end
-    blind = 1'b1;
   endfunction
 
-  // sample t, two cycles back
+  function automatic bit is_due(input int number);
+    return number == FIRST_COUNT || number == SECOND_COUNT
+           || (number > SECOND_COUNT && number % TRACK_EVERY == TRACK_AT);
+  endfunction
+
+  // where a cycle lies against the last change due
+  function automatic string place(input int at_cycle);
+    if (at_cycle - due_sample < DEPTH) begin
+      return $sformatf("in cycle t + %0d of the change due at count %0d", at_cycle - due_sample, due_count);
+    end
+    return $sformatf("at count %0d", count);
+  endfunction
+
+  // sample t = cycle - 4
   function automatic void check_sample();
     bit valid;
+    bit held;
     bit counted;
-    bit skip;
-    bit shared;
-    bit matched;
-    logic signed [15:0] amp_i;
-    logic signed [15:0] amp_q;
-    logic signed [31:0] delta;
-    logic [3:0] interval_at [COPIES];
-    bit trim [COPIES];
-    int expected [COPIES];
-    int observed;
-    int step_largest;
-    longint product;
-    longint rule_prior_i;
-    longint rule_prior_q;
+    bit due;
+    bit enabled;
+    bit discarded;
+    int sample;
+    logic [31:0] moved;
+    logic [31:0] anomaly;
+    logic [31:0] expected;
 
-    valid = seen_valid[at(-4)];
-    amp_i = seen_amp_i[at(-2)];
-    amp_q = seen_amp_q[at(-2)];
-    delta = seen_freq[at(0)] - seen_freq[at(-1)];
-    observed = delta > 0 ? 1 : (delta < 0 ? -1 : 0);
-    skip = seen_start[at(-3)] || seen_start[at(-2)] || seen_start[at(-1)];
+    sample = cycle - LANDING;
+    valid = seen_valid[at(-LANDING)];
+    held = seen_active[at(0)];
+    enabled = seen_step[at(-LANDING + SETTINGS_AT)] != 16'd0;
+    moved = seen_freq[at(0)] - seen_freq[at(-1)];
+    kick_due[at(0)] = '0;
 
-    if (seen_start[at(-4)] && seen_active[at(0)]) begin
-      started = 1'b1;
-      blind = 1'b0;
+    // count
+    if (seen_start[at(-LANDING)]) begin
+      following = held;
       count = 0;
-      for (int d = 0; d < COPIES; d++) begin
-        prior_i[d] = 0;
-        prior_q[d] = 0;
-        alive[d] = 1'b1;
+      segment_end = -1;
+      late_segment = -1;
+      if (held) begin
+        ins_watch::estimate_starts++;
       end
+    end else if (following && !held) begin
+      following = 1'b0;
     end
-    if (!seen_active[at(0)]) begin
-      started = 1'b0;
-    end
-
-    counted = started && valid;
+    counted = following && valid;
     if (counted) begin
       count++;
     end
-    rule_prior_i = prior_i[2];
-    rule_prior_q = prior_q[2];
-    shared = counted;
-    for (int d = 0; d < COPIES; d++) begin
-      interval_at[d] = seen_interval[at(d - 4)];
-      trim[d] = counted && (count % (1 << interval_at[d])) == 0;
-      expected[d] = 0;
-      if (trim[d]) begin
-        product = prior_i[d] * amp_q - prior_q[d] * amp_i;
-        expected[d] = product > 0 ? 1 : (product < 0 ? -1 : 0);
-        prior_i[d] = amp_i;
-        prior_q[d] = amp_q;
-      end
-      shared = shared && trim[d];
+
+    // A start in the three cycles after the sample clears the change that
+    // the sample would make.
+    discarded = seen_start[at(-3)] || seen_start[at(-2)] || seen_start[at(-1)];
+    due = counted && is_due(count) && !discarded;
+    if (due) begin
+      due_sample = sample;
+      due_count = count;
     end
 
-    step_largest = 0;
-    for (int offset = -4; offset <= 0; offset++) begin
-      if (int'(seen_step[at(offset)]) > step_largest) begin
-        step_largest = int'(seen_step[at(offset)]);
+    // estimate unit
+    if (counted && count % SEGMENT == 0) begin
+      segment_end = sample;
+    end
+    if (following && seen_busy[at(-LANDING)] && segment_end >= 0) begin
+      if (sample + 1 - segment_end > ins_watch::estimate_cycles) begin
+        ins_watch::estimate_cycles = sample + 1 - segment_end;
+      end
+      if (sample + 1 - segment_end > READY_CYCLES && late_segment != segment_end) begin
+        late_segment = segment_end;
+        fault($sformatf("estimate unit still busy %0d cycles after the last sample of segment %0d (count %0d)",
+                        sample + 1 - segment_end, count / SEGMENT - 1, count));
       end
     end
+    if (due && seen_busy[at(-LANDING)]) begin
+      fault($sformatf("estimate unit busy when the change at count %0d is decided", count));
+    end
 
-    if (skip) begin
-    end else if (delta > step_largest || delta < -step_largest) begin
-      fault($sformatf("f moved by %0d, TRIM_STEP is %0d", delta, seen_step[at(-2)]));
-    end else if (!seen_active[at(0)]) begin
-      if (observed != 0) begin
-        fault($sformatf("f moved by %0d while the tracker is not active", delta));
+    // move of f landing in this cycle
+    if (seen_start[at(-1)]) begin
+      if (seen_freq[at(0)] !== seen_centre[at(-1)]) begin
+        fault($sformatf("f is %08h after the start, the bin centre is %08h", seen_freq[at(0)], seen_centre[at(-1)]));
       end
-    end else if (started && !blind) begin
-      matched = 1'b0;
-      for (int d = 0; d < COPIES; d++) begin
-        if (alive[d] && (observed == 0 || observed == expected[d])) begin
-          matched = 1'b1;
-        end else begin
-          alive[d] = 1'b0;
+    end else if (due) begin
+      ins_watch::changes_due++;
+      if (!enabled) begin
+        ins_watch::changes_held++;
+        if (moved != 32'd0) begin
+          fault($sformatf("f moves by %0d at count %0d, TRIM_STEP was 0 in cycle t + 2", $signed(moved), count));
+        end
+      end else if (moved != 32'd0) begin
+        ins_watch::changes_checked++;
+        if (count > ins_watch::change_count_top) begin
+          ins_watch::change_count_top = count;
+        end
+        if (ins_watch::trim_interval == 4'd0) begin
+          ins_watch::changes_interval_zero++;
+        end
+        if (count >= SECOND_COUNT) begin
+          kick_due[at(0)] = moved << (seen_mu[at(-LANDING + SETTINGS_AT)] + 5'd1);
         end
       end
-      if (trim[2] && observed != 0) begin
-        ins_watch::trims_checked++;
-      end
-      if (!matched) begin
-        fault($sformatf("trim at count %0d moved f by %0d, the rule gives %s (TRIM_INTERVAL %0d, %0d a cycle before; A %0d %0d, P %0d %0d)",
-                        count, delta, !trim[2] ? "no trim" : (expected[2] > 0 ? "up" : (expected[2] < 0 ? "down" : "no change")),
-                        interval_at[2], interval_at[1], amp_i, amp_q, rule_prior_i, rule_prior_q));
-      end
+    end else if (moved != 32'd0 && following) begin
+      fault($sformatf("f moves by %0d %s, where no change lands", $signed(moved), place(cycle)));
+    end else if (moved != 32'd0 && !held) begin
+      fault($sformatf("f moves by %0d while the tracker is not active", $signed(moved)));
     end
 
-    if (shared) begin
-      blind = 1'b0;
-      for (int d = 0; d < COPIES; d++) begin
-        alive[d] = 1'b1;
+    // phase step of cycle t, with phi = 0 at the start
+    if (following) begin
+      if (seen_start[at(-LANDING)]) begin
+        anomaly = seen_phase[at(-3)] - (valid ? seen_centre[at(-LANDING)] : 32'd0);
+        expected = '0;
+      end else begin
+        anomaly = seen_phase[at(-3)] - seen_phase[at(-LANDING)] - (valid ? seen_freq[at(-LANDING)] : 32'd0);
+        expected = kick_due[at(-LANDING)];
       end
-    end
-
-    // interval 0 in force from the sample right after a trim point
-    if (counted) begin
-      if (interval_at[2] == 4'd0 && last_interval != 4'd0 && last_trim && last_sample == cycle - 1) begin
-        ins_watch::trim_windows++;
+      if (anomaly != expected) begin
+        fault($sformatf("phase steps by f%s%0d %s, the kick due there is %0d", $signed(anomaly) < 0 ? " - " : " + ",
+                        $signed(anomaly) < 0 ? -$signed(anomaly) : $signed(anomaly), place(sample), $signed(expected)));
+      end else if (expected != 32'd0) begin
+        ins_watch::kicks_checked++;
       end
-      last_sample = cycle;
-      last_trim = trim[2];
-      last_interval = interval_at[2];
     end
   endfunction
 
@@ -393,21 +411,22 @@ module ins_trim_probe (
     seen_valid[at(0)] = in_valid === 1'b1;
     seen_start[at(0)] = start === 1'b1;
     seen_active[at(0)] = active === 1'b1;
-    seen_interval[at(0)] = interval;
+    seen_busy[at(0)] = seq !== 2'd0 || job !== 1'b0;
+    seen_centre[at(0)] = {bin, 21'd0};
+    seen_mu[at(0)] = mu;
     seen_step[at(0)] = step;
-    seen_amp_i[at(0)] = acc_i[31:16];
-    seen_amp_q[at(0)] = acc_q[31:16];
     seen_freq[at(0)] = freq;
+    seen_phase[at(0)] = phase;
     if (rst_n !== 1'b1 || !ins_watch::core_rst_n) begin
       settled = 0;
-      started = 1'b0;
     end else if (settled < DEPTH) begin
       settled++;
     end
     if (settled >= DEPTH && ins_watch::watch_on) begin
       check_sample();
     end else begin
-      started = 1'b0;
+      following = 1'b0;
+      kick_due[at(0)] = '0;
     end
   end
 
@@ -428,7 +447,7 @@ bind ins_reset_sync ins_reset_probe u_probe (
   .clk (clk), .rst_in_n (rst_in_n), .scan_mode (scan_mode), .rst_out_n (rst_out_n)
 );
 
-bind ins_tracker ins_trim_probe u_trim_probe (
-  .clk (clk), .rst_n (rst_n), .in_valid (in_valid), .start (start), .active (active),
-  .interval (cfg_trim_interval), .step (cfg_trim_step), .acc_i (acc_i), .acc_q (acc_q), .freq (freq)
+bind ins_tracker ins_estimate_probe u_estimate_probe (
+  .clk (clk), .rst_n (rst_n), .in_valid (in_valid), .start (start), .active (active), .bin (bin),
+  .mu (cfg_mu), .step (cfg_trim_step), .freq (freq), .phase (phase), .seq (seq), .job (job)
 );

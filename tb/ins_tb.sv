@@ -196,9 +196,10 @@ module ins_tb;
       $display("FIGURE bin_rate_pct %0.2f", rate_worst);
     end
     $display("FIGURE cycles %0d", cycles_end >= 0 ? cycles_end : clk_count);
-    if (ins_watch::trims_checked > 0) begin
-      $display("NOTE trim probes: %0d moves of f checked, %0d against the rule", ins_watch::trims_checked,
-               ins_watch::trim_faults);
+    if (ins_watch::changes_due > 0) begin
+      $display("NOTE estimate probes: %0d tracker starts followed, %0d changes of f checked, %0d with a kick, %0d held by TRIM_STEP 0, %0d against the specification; estimate unit done %0d cycles after a segment's last sample",
+               ins_watch::estimate_starts, ins_watch::changes_checked, ins_watch::kicks_checked,
+               ins_watch::changes_held, ins_watch::change_faults, ins_watch::estimate_cycles);
     end
     if (errors + ins_watch::errors == 0) begin
       $display("BENCH PASS");
@@ -2285,51 +2286,78 @@ module ins_tb;
     end
   endtask
 
-  // trim_write. One tracker trims a carrier in noise while TRIM_INTERVAL is
-  // written to 0 and back to 1, 2 or 3, with a sample in every cycle. The
-  // writes start at varied clk and ring_clk offsets, so the change lands at
-  // every position in the trim interval, and the trim probes check every
-  // trim. MU 4 makes A move in every sample, so that the sign of cross
-  // depends on which P it is formed with.
+  // trim_write. One tracker follows a carrier 0.3 bin off its bin centre,
+  // drifting slowly, in noise, with a sample in about seven cycles of
+  // eight, until its count has wrapped past 2^16. From the tracker's start
+  // TRIM_INTERVAL is written to 0 and back to other values every few
+  // hundred samples, and after count 12352 TRIM_STEP is written to 0 and
+  // back to other nonzero values. The frames carry no prefix, so the
+  // tracker's count follows from the bench's sample count, and each
+  // TRIM_STEP write is issued 320 samples after a change is due, so that
+  // it lands well clear of the next one. Near a change the tracker takes
+  // TRIM_STEP two cycles after the cycle that the specification names.
   localparam int TRIM_BIN = 700;
+  localparam real TRIM_OFFSET = 0.3;
+  localparam real TRIM_DRIFT = 0.05;
   localparam real TRIM_AMPLITUDE = 2000.0;
   localparam int TRIM_NOISE = 512;
-  localparam int TRIM_WRITES = 240;
+  localparam int TRIM_STEPS = 9;
+  localparam int TRIM_STEP_COUNT [TRIM_STEPS] = '{12672, 14720, 15744, 16768, 18816, 19840, 22912, 44416, 45440};
+  localparam logic [15:0] TRIM_STEP_VALUE [TRIM_STEPS] = '{16'h0000, 16'h0001, 16'h0000, 16'hFFFF, 16'h0000,
+                                                            16'h8000, 16'h0400, 16'h0000, 16'h0002};
+  localparam int TRIM_END_COUNT = 68000;
+  localparam int TRIM_CHANGES_MIN = 48;
+  localparam int TRIM_KICKS_MIN = 47;
+  localparam int TRIM_HELD_MIN = 5;
+  localparam int TRIM_INTERVAL_ZERO_MIN = 10;
 
   task automatic run_trim_write();
-    logic [15:0] carrier_i [FFT_POINTS];
-    logic [15:0] carrier_q [FFT_POINTS];
     logic [15:0] value;
+    logic [3:0] interval;
     real angle;
+    real frequency;
     bit stop;
     int frames;
+    int sent;
+    int first;
+    int target;
+    int pause;
 
-    phase("TRIM_INTERVAL written to 0 and back while a tracker trims");
-    for (int n = 0; n < FFT_POINTS; n++) begin
-      angle = 2.0 * 3.14159265358979 * real'(TRIM_BIN * n % FFT_POINTS) / real'(FFT_POINTS);
-      carrier_i[n] = 16'($rtoi(TRIM_AMPLITUDE * $cos(angle) + 65536.5) - 65536);
-      carrier_q[n] = 16'($rtoi(TRIM_AMPLITUDE * $sin(angle) + 65536.5) - 65536);
-    end
+    phase("TRIM_INTERVAL and TRIM_STEP written while a tracker estimates a carrier");
     ins_watch::trackers_free = 1'b0;
     wait_sweep_done();
     reg_write(REG_PERS_LIMIT, 16'd1);
     reg_write(REG_RETIRE_SYMS, 16'd0);
-    reg_write(REG_MU, 16'd4);
-    reg_write(REG_TRIM_STEP, 16'd2048);
-    reg_write(REG_TRIM_INTERVAL, 16'd1);
+    reg_write(REG_MU, 16'd8);
+    reg_write(REG_TRIM_STEP, 16'd1024);
+    reg_write(REG_TRIM_INTERVAL, 16'd8);
+    ins_watch::trim_interval = 4'd8;
     start_traffic(0);
     noisy = 1'b1;
     stop = 1'b0;
     frames = 0;
+    sent = 0;
+    angle = 0.0;
     fork
       begin
         while (!stop) begin
           for (int n = 0; n < FFT_POINTS; n++) begin
             @(negedge clk);
+            while ($urandom_range(7) == 0) begin
+              in_valid = 1'b0;
+              in_sym_start = 1'($urandom);
+              @(negedge clk);
+            end
             in_valid = 1'b1;
             in_sym_start = n == 0;
-            in_i = carrier_i[n] + 16'($urandom_range(2 * TRIM_NOISE)) - 16'(TRIM_NOISE);
-            in_q = carrier_q[n] + 16'($urandom_range(2 * TRIM_NOISE)) - 16'(TRIM_NOISE);
+            in_i = 16'($rtoi(TRIM_AMPLITUDE * $cos(angle) + 65536.5) - 65536
+                       + $urandom_range(2 * TRIM_NOISE) - TRIM_NOISE);
+            in_q = 16'($rtoi(TRIM_AMPLITUDE * $sin(angle) + 65536.5) - 65536
+                       + $urandom_range(2 * TRIM_NOISE) - TRIM_NOISE);
+            frequency = real'(TRIM_BIN) + TRIM_OFFSET + TRIM_DRIFT * real'(sent) / 32768.0;
+            angle += 2.0 * 3.14159265358979 * frequency / real'(FFT_POINTS);
+            angle -= 2.0 * 3.14159265358979 * $floor(angle / (2.0 * 3.14159265358979));
+            sent++;
           end
           bins_allowed += FFT_POINTS;
           frames++;
@@ -2344,15 +2372,23 @@ module ins_tb;
         if (value == 16'h0000) begin
           fail($sformatf("no tracker started on the carrier in %0d frames", frames));
         end else begin
-          for (int k = 0; k < TRIM_WRITES; k++) begin
-            repeat (k % 8) begin
-              @(negedge clk);
+          // count of the tracker at the last sample sent is sent - first
+          first = (sent - 1) / FFT_POINTS * FFT_POINTS;
+          for (int k = 0; k <= TRIM_STEPS; k++) begin
+            target = k < TRIM_STEPS ? TRIM_STEP_COUNT[k] : TRIM_END_COUNT;
+            while (sent - first < target) begin
+              interval = ins_watch::trim_interval == 4'd0 ? 4'($urandom_range(1, 15)) : 4'd0;
+              reg_write(REG_TRIM_INTERVAL, 16'(interval));
+              ins_watch::trim_interval = interval;
+              pause = $urandom_range(150, 700);
+              while (pause > 0 && sent - first < target) begin
+                @(negedge clk);
+                pause--;
+              end
             end
-            reg_write(REG_TRIM_INTERVAL, 16'd0);
-            repeat ((k / 8) % 4) begin
-              @(negedge ring_clk);
+            if (k < TRIM_STEPS) begin
+              reg_write(REG_TRIM_STEP, TRIM_STEP_VALUE[k]);
             end
-            reg_write(REG_TRIM_INTERVAL, 16'(1 + k % 3));
           end
         end
         stop = 1'b1;
@@ -2361,17 +2397,27 @@ module ins_tb;
     stop_traffic_and_flush();
     noisy = 1'b0;
     if (!ins_watch::probes_found) begin
-      $display("NOTE trim rule not checked: no RTL probes in this build");
+      $display("NOTE estimate schedule not checked: no RTL probes in this build");
       return;
     end
-    $display("trim writes: %0d writes of TRIM_INTERVAL 0, %0d took effect right after a trim point; %0d moves of f checked, %0d against the rule",
-             TRIM_WRITES, ins_watch::trim_windows, ins_watch::trims_checked, ins_watch::trim_faults);
-    if (ins_watch::trim_faults > 0) begin
-      fail($sformatf("%0d trims went against the rule while TRIM_INTERVAL changed", ins_watch::trim_faults));
+    $display("estimate changes: %0d due, %0d made and checked, %0d of them with a kick, %0d with TRIM_INTERVAL 0, %0d held by TRIM_STEP 0, the last at count %0d; estimate unit done %0d cycles after a segment's last sample",
+             ins_watch::changes_due, ins_watch::changes_checked, ins_watch::kicks_checked,
+             ins_watch::changes_interval_zero, ins_watch::changes_held, ins_watch::change_count_top,
+             ins_watch::estimate_cycles);
+    if (ins_watch::change_faults > 0) begin
+      fail($sformatf("the estimate probes found %0d faults while TRIM_INTERVAL and TRIM_STEP changed",
+                     ins_watch::change_faults));
     end
-    if (ins_watch::trim_windows < 20) begin
-      fail($sformatf("TRIM_INTERVAL 0 took effect right after a trim point %0d times, expected at least 20",
-                     ins_watch::trim_windows));
+    if (ins_watch::changes_checked < TRIM_CHANGES_MIN || ins_watch::kicks_checked < TRIM_KICKS_MIN
+        || ins_watch::changes_held < TRIM_HELD_MIN || ins_watch::changes_interval_zero < TRIM_INTERVAL_ZERO_MIN) begin
+      fail($sformatf("too few changes checked: %0d made, %0d kicks, %0d held, %0d with TRIM_INTERVAL 0, expected at least %0d, %0d, %0d and %0d",
+                     ins_watch::changes_checked, ins_watch::kicks_checked, ins_watch::changes_held,
+                     ins_watch::changes_interval_zero, TRIM_CHANGES_MIN, TRIM_KICKS_MIN, TRIM_HELD_MIN,
+                     TRIM_INTERVAL_ZERO_MIN));
+    end
+    if (ins_watch::change_count_top < TRIM_END_COUNT - 1024) begin
+      fail($sformatf("the last change of f checked is at count %0d, expected one past count %0d after the count wraps",
+                     ins_watch::change_count_top, TRIM_END_COUNT - 1024));
     end
   endtask
 
@@ -2384,7 +2430,7 @@ module ins_tb;
       end
     end
     if (!ins_watch::probes_found) begin
-      $display("NOTE tracker clock-gate, trim, collar and symbol-buffer fill probes not run: no RTL probes in this build");
+      $display("NOTE tracker clock-gate, frequency estimate, collar and symbol-buffer fill probes not run: no RTL probes in this build");
     end else if (ins_watch::gates_found != TRACKERS) begin
       fail($sformatf("%0d tracker clock gates carry a probe, expected %0d", ins_watch::gates_found, TRACKERS));
     end

@@ -21,10 +21,19 @@ package ins_watch;
   bit preload_request = 1'b0;
   logic [15:0] preload_value = '0;
 
-  // trim probes
-  int trims_checked = 0;
-  int trim_windows = 0;
-  int trim_faults = 0;
+  // frequency estimate probes
+  int estimate_starts = 0;
+  int changes_due = 0;
+  int changes_checked = 0;
+  int changes_held = 0;
+  int changes_interval_zero = 0;
+  int kicks_checked = 0;
+  int change_count_top = 0;
+  int estimate_cycles = 0;
+  int change_faults = 0;
+
+  // TRIM_INTERVAL as the bench last wrote it
+  logic [3:0] trim_interval = 4'd8;
 
   int errors = 0;
 
