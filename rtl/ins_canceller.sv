@@ -123,6 +123,7 @@ module ins_canceller
     ins_tracker u_tracker (
       .clk               (gated_clk),
       .rst_n             (rst_n),
+      .test_en           (test_en),
       .clear             (clear),
       .cfg_mu            (cfg_mu),
       .cfg_trim_step     (cfg_trim_step),

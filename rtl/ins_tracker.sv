@@ -12,6 +12,7 @@ module ins_tracker
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_en,
   input  logic             clear,
   input  logic [3:0]       cfg_mu,
   input  logic [15:0]      cfg_trim_step,
@@ -177,6 +178,12 @@ module ins_tracker
   assign amp_i = acc_i[31:16];
   assign amp_q = acc_q[31:16];
 
+  // The estimate unit's registers load only at a segment's middle and end
+  // and while its sequencer runs, so they sit behind a clock gate of their
+  // own.
+  logic estimate_clk;
+  logic estimate_load;
+
   // valid samples counted at stage 1 from the start
   logic [15:0] count;
 
@@ -300,22 +307,15 @@ module ins_tracker
     end
   end
 
-  // The change is held ready from the estimate unit's results: the new
-  // offset of f from the bin centre less the present one, or half of that
-  // once the tracker follows the carrier. f and the offset are steady for
-  // far longer than the two cycles these registers take.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      target <= '0;
-      delta <= '0;
-    end else begin
-      target <= offset - freq_offset;
-      case (est_stage)
-        2'd0: delta <= first_change;
-        2'd1: delta <= target;
-        default: delta <= {target[31], target[31:1]};
-      endcase
-    end
+  // the new offset of f from the bin centre less the present one, or half
+  // of that once the tracker follows the carrier
+  assign target = offset - freq_offset;
+  always_comb begin
+    case (est_stage)
+      2'd0: delta = first_change;
+      2'd1: delta = target;
+      default: delta = {target[31], target[31:1]};
+    endcase
   end
 
   // TRIM_STEP = 0 keeps f where it is; the estimate runs on.
@@ -342,12 +342,14 @@ module ins_tracker
   logic [31:0] drift;
   logic [8:0]  position_nco;
   logic [31:0] middle;
+  logic        middle_load;
+
+  assign middle_load = in_valid && !start && position_nco == 9'd256;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drift <= '0;
       position_nco <= '0;
-      middle <= '0;
     end else begin
       if (start) begin
         drift <= '0;
@@ -358,9 +360,14 @@ module ins_tracker
           position_nco <= position_nco + 9'd1;
         end
       end
-      if (in_valid && !start && position_nco == 9'd256) begin
-        middle <= drift;
-      end
+    end
+  end
+
+  always_ff @(posedge estimate_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      middle <= '0;
+    end else if (middle_load) begin
+      middle <= drift;
     end
   end
 
@@ -420,10 +427,11 @@ module ins_tracker
     end
   end
 
-  // The estimate unit (design specification, "Frequency estimate"). At
-  // stage 7 each valid sample adds x c* = (g >>> 15) + A, its input turned
-  // down by the tracker's own NCO, to the sum of its segment of 512 samples
-  // from the start. At the end of a segment a sequencer finds the angle of
+  // The estimate unit (design specification, "Frequency estimate"). Each
+  // valid sample adds x c* = (g >>> 15) + A, its input turned down by the
+  // tracker's own NCO, to the sum of its segment of 512 samples from the
+  // start: A at stage 1 and g at stage 7, where the two parts meet at the
+  // segment's end. At the end of a segment a sequencer finds the angle of
   // the sum by CORDIC (and, in the first four segments, of the sums of
   // segments 0 and 1 and of 2 and 3), forms the segment's phase from it and
   // the NCO's phase offset at the segment's middle sample, keeps the last 19
@@ -431,29 +439,45 @@ module ins_tracker
   // odd segment after it weighs them into an offset of f from the bin
   // centre. It takes at most 60 cycles; the change that uses a result is due
   // 64 samples after the segment's end.
-  logic [7:2]         first_s;
-  logic signed [15:0] amp_i_s [2:7];
-  logic signed [15:0] amp_q_s [2:7];
+  logic [7:2] first_s;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_s <= '0;
-      for (int stage = 2; stage < 8; stage++) begin
-        amp_i_s[stage] <= '0;
-        amp_q_s[stage] <= '0;
-      end
+    end else if (clear || start_lookup) begin
+      first_s <= '0;
     end else begin
-      if (clear || start_lookup) begin
-        first_s <= '0;
-      end else begin
-        first_s[2] <= start_1;
-        first_s[7:3] <= first_s[6:2];
-      end
-      amp_i_s[2] <= amp_i_1;
-      amp_q_s[2] <= amp_q_1;
-      for (int stage = 3; stage < 8; stage++) begin
-        amp_i_s[stage] <= amp_i_s[stage - 1];
-        amp_q_s[stage] <= amp_q_s[stage - 1];
+      first_s[2] <= start_1;
+      first_s[7:3] <= first_s[6:2];
+    end
+  end
+
+  // stage 1: the A part of each segment's sum, taken over the same samples
+  // and held for the segment's end at stage 7
+  logic [8:0]         position_1;
+  logic signed [24:0] amp_sum_i;
+  logic signed [24:0] amp_sum_q;
+  logic signed [24:0] amp_next_i;
+  logic signed [24:0] amp_next_q;
+  logic signed [24:0] amp_total_i;
+  logic signed [24:0] amp_total_q;
+
+  assign position_1 = start_1 ? 9'd0 : count[8:0];
+  assign amp_next_i = ((position_1 == 9'd0) ? 25'sd0 : amp_sum_i) + 25'(amp_i_1);
+  assign amp_next_q = ((position_1 == 9'd0) ? 25'sd0 : amp_sum_q) + 25'(amp_q_1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      amp_sum_i <= '0;
+      amp_sum_q <= '0;
+      amp_total_i <= '0;
+      amp_total_q <= '0;
+    end else if (counted) begin
+      amp_sum_i <= amp_next_i;
+      amp_sum_q <= amp_next_q;
+      if (position_1 == 9'd511) begin
+        amp_total_i <= amp_next_i;
+        amp_total_q <= amp_next_q;
       end
     end
   end
@@ -462,20 +486,24 @@ module ins_tracker
   logic [15:0]        count_7;
   logic [8:0]         position_7;
   logic [6:0]         segment_7;
-  logic signed [17:0] turned_i;
-  logic signed [17:0] turned_q;
-  logic signed [26:0] segment_i;
-  logic signed [26:0] segment_q;
-  logic signed [26:0] segment_sum_i;
-  logic signed [26:0] segment_sum_q;
+  logic signed [16:0] turned_i;
+  logic signed [16:0] turned_q;
+  logic signed [25:0] segment_i;
+  logic signed [25:0] segment_q;
+  logic signed [25:0] segment_sum_i;
+  logic signed [25:0] segment_sum_q;
+  logic signed [26:0] segment_full_i;
+  logic signed [26:0] segment_full_q;
   logic               ending;
 
   assign position_7 = first_s[7] ? 9'd0 : count_7[8:0];
   assign segment_7 = first_s[7] ? 7'd0 : count_7[15:9];
-  assign turned_i = 18'(gradient_i >>> 15) + 18'(amp_i_s[7]);
-  assign turned_q = 18'(gradient_q >>> 15) + 18'(amp_q_s[7]);
-  assign segment_sum_i = ((position_7 == 9'd0) ? 27'sd0 : segment_i) + 27'(turned_i);
-  assign segment_sum_q = ((position_7 == 9'd0) ? 27'sd0 : segment_q) + 27'(turned_q);
+  assign turned_i = 17'(gradient_i >>> 15);
+  assign turned_q = 17'(gradient_q >>> 15);
+  assign segment_sum_i = ((position_7 == 9'd0) ? 26'sd0 : segment_i) + 26'(turned_i);
+  assign segment_sum_q = ((position_7 == 9'd0) ? 26'sd0 : segment_q) + 26'(turned_q);
+  assign segment_full_i = 27'(segment_sum_i) + 27'(amp_total_i);
+  assign segment_full_q = 27'(segment_sum_q) + 27'(amp_total_q);
   assign ending = update[7] && (position_7 == 9'd511);
 
   // what the sequencer does at the end of a segment
@@ -498,15 +526,7 @@ module ins_tracker
       count_7 <= '0;
       segment_i <= '0;
       segment_q <= '0;
-      full_i <= '0;
-      full_q <= '0;
-      half_i <= '0;
-      half_q <= '0;
       job <= 1'b0;
-      job_half <= 1'b0;
-      job_first <= 1'b0;
-      job_difference <= 1'b0;
-      job_slope <= SLOPE_NONE;
     end else begin
       job <= ending && !(clear || start_lookup);
       if (update[7]) begin
@@ -514,12 +534,26 @@ module ins_tracker
         segment_i <= segment_sum_i;
         segment_q <= segment_sum_q;
       end
+    end
+  end
+
+  always_ff @(posedge estimate_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      full_i <= '0;
+      full_q <= '0;
+      half_i <= '0;
+      half_q <= '0;
+      job_half <= 1'b0;
+      job_first <= 1'b0;
+      job_difference <= 1'b0;
+      job_slope <= SLOPE_NONE;
+    end else begin
       if (ending) begin
-        full_i <= segment_sum_i;
-        full_q <= segment_sum_q;
+        full_i <= segment_full_i;
+        full_q <= segment_full_q;
         if (est_stage == 2'd0 && segment_7 < 7'd4) begin
-          half_i <= (segment_7[0] ? half_i : 28'sd0) + 28'(segment_sum_i);
-          half_q <= (segment_7[0] ? half_q : 28'sd0) + 28'(segment_sum_q);
+          half_i <= (segment_7[0] ? half_i : 28'sd0) + 28'(segment_full_i);
+          half_q <= (segment_7[0] ? half_q : 28'sd0) + 28'(segment_full_q);
         end
         job_half <= est_stage == 2'd0 && segment_7 < 7'd4 && segment_7[0];
         job_first <= segment_7 == 7'd1;
@@ -618,13 +652,21 @@ module ins_tracker
   logic signed [55:0] slope_rounded;
 
   assign angle = 16'((cordic_z + 20'd8) >> 4);
+  assign estimate_load = job || (seq != SEQ_IDLE) || ending || middle_load || !rst_n;
+
+  ins_clock_gate u_estimate_gate (
+    .clk     (clk),
+    .enable  (estimate_load),
+    .test_en (test_en),
+    .gclk    (estimate_clk)
+  );
   assign angle_turn = angle - first_angle;
   assign segment_phase = {angle, 16'd0} + middle;
   assign store_new = (seq == SEQ_SEGMENT) && (seq_step == 5'(CORDIC_STEPS)) && job_difference;
   assign store_shift = store_new || ((seq == SEQ_SLOPE) && (seq_step < 5'(DIFFERENCES)));
   assign slope_rounded = slope_sum + 56'sd536870912;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge estimate_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < DIFFERENCES; k++) begin
         difference[k] <= '0;
@@ -637,7 +679,7 @@ module ins_tracker
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge estimate_clk or negedge rst_n) begin
     if (!rst_n) begin
       seq <= SEQ_IDLE;
       seq_step <= '0;
@@ -650,7 +692,7 @@ module ins_tracker
       product <= '0;
       slope_sum <= '0;
       offset <= '0;
-    end else if (clear || start_lookup) begin
+    end else if ((clear || start_lookup) && (seq != SEQ_IDLE || job)) begin
       seq <= SEQ_IDLE;
       seq_step <= '0;
     end else begin

@@ -17,8 +17,9 @@ GROUPS = {
     "u_publish_gate": "G4",
     "u_port_a_gate": "G5",
     "u_read_gate": "G6",
+    "u_estimate_gate": "G7",
 }
-INSTANCES = 1 + 2 + 5 + 11 + 8
+INSTANCES = 1 + 2 + 5 + 11 + 8 + 2
 PEAK_RUN = "workload"
 LINE = re.compile(r"(\S+) open (\d+) shut (\d+) unknown (\d+) held_open (\d+) shut_early (\d+)$")
 
@@ -52,7 +53,7 @@ def main():
         if len(names) != INSTANCES:
             problems.append(f"{run}: {len(names)} gates counted, {INSTANCES} expected")
 
-    print(f"{'group':5}  {'gate':40}  {'open':>9}  {'shut':>10}  {'open %':>7}  {'open % (' + PEAK_RUN + ')':>18}")
+    print(f"{'group':5}  {'gate':52}  {'open':>9}  {'shut':>10}  {'open %':>7}  {'open % (' + PEAK_RUN + ')':>18}")
     order = sorted(totals, key=lambda name: (GROUPS.get(name.split(".")[-1], "?"), name))
     for name in order:
         open_cycles, shut_cycles = totals[name][0], totals[name][1]
@@ -61,7 +62,7 @@ def main():
         if name in peak:
             peak_share = f"{100.0 * peak[name][0] / max(peak[name][0] + peak[name][1], 1):.2f}"
         group = GROUPS.get(name.split(".")[-1], "?")
-        print(f"{group:5}  {name:40}  {open_cycles:9d}  {shut_cycles:10d}  {share:7.2f}  {peak_share:>18}")
+        print(f"{group:5}  {name:52}  {open_cycles:9d}  {shut_cycles:10d}  {share:7.2f}  {peak_share:>18}")
     for problem in problems:
         print(f"ERROR {problem}")
     print(f"gate enable checks: {'FAIL' if problems else 'pass'} over {len(runs)} runs")

@@ -31,6 +31,7 @@ SITES = [
     ("G4", "u_publish_gate", ["floor", "workload", "acquire"]),
     ("G5", "u_port_a_gate", MEMORY_TEST_RUNS),
     ("G6", "u_read_gate", ["workload", "acquire"] + MEMORY_TEST_RUNS),
+    ("G7", "u_estimate_gate", ["acquire", "offcentre", "workload"]),
 ]
 KINDS = ["open", "early"]
 

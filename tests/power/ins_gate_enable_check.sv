@@ -256,3 +256,18 @@ bind ins_sram_1p ins_gate_enable_check #(.GATE ("u_read_gate"), .DELAYED (1'b1),
   .must_open (bist_en ? (bist_men && bist_ren) : (en && !we && !block)),
   .may_open  (bist_en ? (bist_men && bist_ren) : (en && !we && !block))
 );
+
+// G7 frequency estimate of each tracker, which loads at a segment's middle
+// sample and end and while the sequencer runs or has a job. A clear or start
+// aborts the sequencer only in those cycles, so it adds no term. The check
+// runs on the tracker's clock, which the canceller's busy gate stops, and
+// cycles without that clock are not judged.
+bind ins_tracker ins_gate_enable_check #(.GATE ("u_estimate_gate")) u_estimate_gate_check (
+  .clk       (clk),
+  .rst_n     (rst_n),
+  .gclk      (u_estimate_gate.gclk),
+  .must_open ((in_valid && !start && position_nco == 9'd256) || (update[7] && position_7 == 9'd511)
+              || job || seq != SEQ_IDLE),
+  .may_open  ((in_valid && !start && position_nco == 9'd256) || (update[7] && position_7 == 9'd511)
+              || job || seq != SEQ_IDLE)
+);
