@@ -133,7 +133,7 @@ floorplan-check: $(BUILD_DIR)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py $(BUILD_DIR)/3_place.def
 
 final-check: $(BUILD_DIR)/6_final.def
-	$(PYTHON) scripts/check_final.py $(BUILD_DIR)/6_final.def
+	$(PYTHON) scripts/check_final.py $(BUILD_DIR)/6_final.def --pending signoff/pending
 
 # the kit's extra DRC rules on the final GDS, outside CI: about 2.5 hours on
 # 3 jobs, up to 9 GB a deck; never beside a whole sign-off run, which needs

@@ -54,7 +54,10 @@ At the routed layout (r05) the standard cells as placed, with scan, clock
 gates, hold buffers and spares but without decap and fill, cover 2.44 mm2,
 and with the 2.32 mm2 of macros they fill 62.0% of the 7.68 mm2 core. That
 is the plan's 62% rule, so the 5600 x 1400 um outline (4:1) is kept at RTL
-freeze. The signed-off layout (r08) has 2.47 mm2 of cells and fills 62.4%. In that layout the macro rows span x = 644 to about 5010 um, so
+freeze. The signed-off layout (r08) has 2.47 mm2 of cells and fills 62.4%.
+Release 2.3's frequency estimate adds about 0.31 mm2 of cells after the
+outline was fixed, so its routed layout fills 66.4% (r28); the outline
+stays, and the miss of the 62% rule stands in signoff/pending. In that layout the macro rows span x = 644 to about 5010 um, so
 the west column is 644 um wide and the east end keeps about 590 um for the
 turn from band A into band B.
 

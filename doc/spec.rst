@@ -738,15 +738,19 @@ Sizing
 The block was first planned at about 110,000 cells. That was an estimate made
 before the RTL existed, and the planned size is now the measured one: about
 129,000 cells with ``TRACKERS`` at 2, the least this specification allows.
-The RTL of release 2.2 synthesizes to 130,566 cells, 19 of them SRAM
-macros, at the slow corner and 7.692 ns (run r25).
+The RTL of release 2.3 synthesizes to 148,803 cells, 19 of them SRAM
+macros, at the slow corner and 7.692 ns (run r28). Its frequency estimate
+adds about 18,200 cells to release 2.2's 130,566, of which 2,403 are
+flip-flops (the 19 phase differences, the sums, the CORDIC and the slope's
+multiplier and accumulator of each tracker).
 
 The table gives the cells of each unit from ``make synth-units`` on release
 1.0's RTL (run r08), which synthesized to 129,148 cells as a whole. That run
 keeps each unit apart, so no logic is merged across their edges, and the
 units add up to 130,298. The counts include the macros. The RTL changes
-since then (release 2.0's clock gates, release 2.2's trim) add about 1,400
-cells to the whole.
+since then add about 1,400 cells to the whole up to release 2.2 (its clock
+gates and trim), and the frequency estimate of release 2.3 about 18,200
+more, all in the canceller.
 
 .. list-table::
    :header-rows: 1
@@ -786,6 +790,7 @@ The estimate fell short mainly on the multipliers. Each tracker forms ten
 amplitude and the error gradient), and the FFT has five twiddle multipliers
 of four products each. The FFT and the canceller hold 62% of the cells.
 
-Each further tracker adds about 16,000 cells. With ``TRACKERS`` at 3 the same
-synthesis gives 146,352 cells, and the canceller alone 47,873 (``TRACKERS``
-changed in a scratch copy of ``ins_pkg`` only).
+Each further tracker added about 16,000 cells to release 1.0's RTL. With
+``TRACKERS`` at 3 the same synthesis gave 146,352 cells, and the canceller
+alone 47,873 (``TRACKERS`` changed in a scratch copy of ``ins_pkg`` only).
+Release 2.3's frequency estimate adds about 9,100 cells a tracker on top.

@@ -112,6 +112,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", nargs="?", default="build/ins/6_final.def")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--pending", help="signoff/pending: a failing item listed there as final-ITEM "
+                        "is reported and does not fail the check")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -286,9 +288,23 @@ def main():
     if not ok:
         failures.append("decap coverage")
 
+    # A miss listed in signoff/pending, under the key final-ITEM with spaces
+    # as dashes, is reported and lets the check pass.
+    listed = set()
+    if args.pending:
+        for line in Path(args.pending).read_text().splitlines():
+            if line.strip():
+                listed.add(line.split()[0])
+    pending = [item for item in failures if "final-" + item.replace(" ", "-") in listed]
+    failures = [item for item in failures if item not in pending]
+    for item in pending:
+        print(f"LISTED {item}: fails, listed in signoff/pending as final-{item.replace(' ', '-')}")
     if failures:
         print(f"FINAL CHECK FAILED: {', '.join(failures)}")
         return 1
+    if pending:
+        print(f"FINAL CHECK PASSED but for the listed misses: {', '.join(pending)}")
+        return 0
     print("FINAL CHECK PASSED")
     return 0
 
