@@ -240,7 +240,9 @@ def offcentre(trackers):
     prefix, MU 10 and the frequency estimate on (TRIM_STEP 1024,
     TRIM_INTERVAL 2). The model's self-test and make depth-study measure
     the depth of such cases; this one holds the block to the model's bins
-    through the estimate's first, second and tracking changes.
+    through the estimate's first, second and tracking changes. Its 36
+    symbols take the tracker's count past its wrap at 2^16 and through two
+    tracking changes after it.
     """
     source = Source(303)
     source.add_carrier(600.5, 1400.0)
@@ -248,7 +250,7 @@ def offcentre(trackers):
     stim.start([(m.CP_LEN, 192), (m.TAPER, 2), (m.MU, 10), (m.TRIM_STEP, 1024),
                 (m.TRIM_INTERVAL, 2), (m.PERS_LIMIT, 1)]
                + floor_init(source.energy()))
-    for _ in range(14):
+    for _ in range(36):
         stim.send(source.symbol(192))
     stim.stop(COUNTERS)
     stim.simple(m.END)
