@@ -18,8 +18,9 @@ GROUPS = {
     "u_port_a_gate": "G5",
     "u_read_gate": "G6",
     "u_estimate_gate": "G7",
+    "u_clock_gate": "G8",
 }
-INSTANCES = 1 + 2 + 5 + 11 + 8 + 2
+INSTANCES = 1 + 2 + 5 + 11 + 8 + 2 + 2
 PEAK_RUN = "workload"
 LINE = re.compile(r"(\S+) open (\d+) shut (\d+) unknown (\d+) held_open (\d+) shut_early (\d+)$")
 

@@ -32,8 +32,21 @@ SITES = [
     ("G5", "u_port_a_gate", MEMORY_TEST_RUNS),
     ("G6", "u_read_gate", ["workload", "acquire"] + MEMORY_TEST_RUNS),
     ("G7", "u_estimate_gate", ["acquire", "offcentre", "workload"]),
+    ("G8", "u_clock_gate", ["acquire", "workload", "reset_traffic"]),
 ]
 KINDS = ["open", "early"]
+
+# u_clock_gate is also the name of other units' gates
+SITE_FILES = {"u_clock_gate": "ins_canceller.sv"}
+
+# Mutants that the sign-off mutation draw left alive, each as one text change
+# that must match exactly once.
+SURVIVORS = [
+    ("G8", "busy_stuck", "ins_tracker.sv",
+     "assign busy = active_state || start_lookup || start_0 || start_1;",
+     "assign busy = 1'b1 || start_1;",
+     ["acquire", "workload", "reset_traffic"]),
+]
 
 
 def bench_runs():
@@ -61,7 +74,7 @@ def matching(text, start, opening="(", closing=")"):
 def find_site(rtl, instance):
     pattern = re.compile(r"\bins_clock_gate\s+(#\s*\(.*?\)\s*)?" + re.escape(instance) + r"\s*\(", re.S)
     found = []
-    for path in sorted(rtl.glob("*.sv")):
+    for path in sorted(rtl.glob(SITE_FILES.get(instance, "*.sv"))):
         for match in pattern.finditer(path.read_text()):
             found.append((path, match))
     if len(found) != 1:
@@ -104,6 +117,14 @@ def mutate(rtl, instance, kind):
                 + f"({enable}) && {instance}_before" + text[enable_end:])
     path.write_text(text)
     return path.name
+
+
+def replace_once(rtl, file_name, old, new):
+    path = rtl / file_name
+    text = path.read_text()
+    if text.count(old) != 1:
+        raise ValueError(f"{file_name}: '{old}' found {text.count(old)} times")
+    path.write_text(text.replace(old, new))
 
 
 def run_bench(run, bench_dir, rtl_dir, checker):
@@ -158,13 +179,15 @@ def main():
     parser.add_argument("--rtl", default="rtl", help="RTL folder to mutate")
     parser.add_argument("--out", default="build/gate-enable/mutants")
     parser.add_argument("--jobs", type=int, default=4)
-    parser.add_argument("--only", default="", help="comma-separated instances, for example u_store_gate")
+    parser.add_argument("--only", default="", help="comma-separated instances or survivors, for example u_store_gate,busy_stuck")
     args = parser.parse_args()
 
     out = pathlib.Path(args.out)
     rtl = ROOT / args.rtl
     known_runs = bench_runs()
-    sites = [site for site in SITES if not args.only or site[1] in args.only.split(",")]
+    only = args.only.split(",") if args.only else []
+    sites = [site for site in SITES if not only or site[1] in only]
+    survivors = [survivor for survivor in SURVIVORS if not only or survivor[1] in only]
     problems = []
 
     # mutated copies
@@ -184,6 +207,20 @@ def main():
                 problems.append(f"{name}: {error}")
                 continue
             mutants.append((name, group, kind, runs, str(copy)))
+    for group, label, file_name, old, new, runs in survivors:
+        name = f"{group}_{label}"
+        for run in runs:
+            if run not in known_runs:
+                problems.append(f"{name}: bench run {run} is not in design.json")
+        copy = out / name / "rtl"
+        shutil.rmtree(ROOT / copy, ignore_errors=True)
+        shutil.copytree(rtl, ROOT / copy)
+        try:
+            replace_once(ROOT / copy, file_name, old, new)
+        except ValueError as error:
+            problems.append(f"{name}: {error}")
+            continue
+        mutants.append((name, group, "survivor", runs, str(copy)))
     for problem in problems:
         print(f"ERROR {problem}")
     if problems:
@@ -233,6 +270,7 @@ def main():
     lines.append(rule)
     lines.append("")
     lines += [f"{instance} ({group}): {' '.join(runs)}" for group, instance, runs in sites]
+    lines += [f"{group}_{label} ({file_name}): {' '.join(runs)}" for group, label, file_name, _, _, runs in survivors]
     lines.append(f"unmutated: {' '.join(known_runs)}")
     table = "\n".join(lines) + "\n"
     (ROOT / out / "table.rst").write_text(table)

@@ -27,11 +27,14 @@ endmodule
 // leaves room for a gate that also opens in a cycle whose load is blocked
 // (by clear or an engine restart, say). With DELAYED set, both conditions
 // apply to the edge after the one at which they were sampled. Every gate
-// opens with scan_en, and the macro read gates with scan_mode as well.
+// opens with scan_en, and the macro read gates with scan_mode as well. A
+// check placed in a bank module (IN_BANK) is named as if the bank's level
+// were not there.
 module ins_gate_enable_check #(
   parameter string GATE = "",
   parameter bit DELAYED = 1'b0,
-  parameter bit SCAN_MODE = 1'b0
+  parameter bit SCAN_MODE = 1'b0,
+  parameter bit IN_BANK = 1'b0
 ) (
   input logic clk,
   input logic rst_n,
@@ -45,7 +48,12 @@ module ins_gate_enable_check #(
   string test_name = "";
 
   initial begin
-    name = {ins_watch::unit_name($sformatf("%m"), 1), ".", GATE};
+    name = ins_watch::unit_name($sformatf("%m"), 1);
+    if (IN_BANK) begin
+      name = {ins_watch::unit_name($sformatf("%m"), 3),
+              name.substr(ins_watch::unit_name($sformatf("%m"), 2).len(), name.len() - 1)};
+    end
+    name = {name, ".", GATE};
     if (name[0] == ".") begin
       name = name.substr(1, name.len() - 1);
     end
@@ -169,6 +177,35 @@ module ins_gate_enable_check #(
 
 endmodule
 
+// Tracker gate checks, bound into the canceller. Each tracker's gate sits in
+// the canceller's g_tracker[k], which a bind cannot reach, so the checks are
+// placed in a loop of their own and read the tracker through upward names.
+module ins_gate_enable_trackers (
+  input logic                         clk,
+  input logic                         rst_n,
+  input logic                         clear,
+  input logic [ins_pkg::TRACKERS-1:0] reserved
+);
+
+  for (genvar k = 0; k < ins_pkg::TRACKERS; k++) begin : g_tracker
+    logic loads;
+
+    assign loads = clear || reserved[k] || ins_canceller.g_tracker[k].u_tracker.active_state
+                   || ins_canceller.g_tracker[k].u_tracker.start_lookup
+                   || ins_canceller.g_tracker[k].u_tracker.start_0
+                   || ins_canceller.g_tracker[k].u_tracker.start_1;
+
+    ins_gate_enable_check #(.GATE ("u_clock_gate"), .IN_BANK (1'b1)) u_clock_gate_check (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .gclk      (ins_canceller.g_tracker[k].u_clock_gate.gclk),
+      .must_open (loads),
+      .may_open  (loads)
+    );
+  end
+
+endmodule
+
 bind ins ins_gate_enable_scan u_gate_enable_scan (.scan_en (scan_en), .scan_mode (scan_mode));
 
 // G1 prefix store
@@ -260,8 +297,8 @@ bind ins_sram_1p ins_gate_enable_check #(.GATE ("u_read_gate"), .DELAYED (1'b1),
 // G7 frequency estimate of each tracker, which loads at a segment's middle
 // sample and end and while the sequencer runs or has a job. A clear or start
 // aborts the sequencer only in those cycles, so it adds no term. The check
-// runs on the tracker's clock, which the canceller's busy gate stops, and
-// cycles without that clock are not judged.
+// runs on the tracker's clock, which the G8 gate stops, and cycles without
+// that clock are not judged.
 bind ins_tracker ins_gate_enable_check #(.GATE ("u_estimate_gate")) u_estimate_gate_check (
   .clk       (clk),
   .rst_n     (rst_n),
@@ -270,4 +307,17 @@ bind ins_tracker ins_gate_enable_check #(.GATE ("u_estimate_gate")) u_estimate_g
               || job || seq != SEQ_IDLE),
   .may_open  ((in_valid && !start && position_nco == 9'd256) || (update[7] && position_7 == 9'd511)
               || job || seq != SEQ_IDLE)
+);
+
+// G8 trackers. A tracker's registers load while it is reserved (settings and
+// sample markers, then the NCO at the frame start), while its start passes
+// the lookup stage and stages 0 and 1, while it is active and at every clear,
+// which also empties an idle tracker's update and sequencer flags. The check
+// runs on the canceller's clock, not on the tracker's, which is the gate's
+// output and cannot show a missing edge.
+bind ins_canceller ins_gate_enable_trackers u_tracker_gate_checks (
+  .clk      (clk),
+  .rst_n    (rst_n),
+  .clear    (clear),
+  .reserved (reserved)
 );
