@@ -297,8 +297,52 @@ and router DRC count start with the first routed run.
      - 0
      - 2.47 cells, 7.84 die
      - r25_release.rst
+   * - r26
+     - b3d4fb6
+     - study of the depth case under other trim rules, reference model
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r26_depth_study.rst
+   * - r27
+     - 1604bfa
+     - the kit's extra DRC rules, edge clearances and Liberty comparison on 2.2
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - r27_checks_2.2.rst
+   * - r28
+     - badccdd
+     - frequency estimate, layout 1: 373.39 mW at the peak workload
+     - 149,099 (synthesis)
+     - 0 (flow)
+     - 0
+     - +0.10 (flow)
+     - 0
+     - 0
+     - 2.81 cells, 7.84 die
+     - r28_frequency_estimate.rst
+   * - r28
+     - 36dae21
+     - layout 3, the estimate unit clock-gated; record run
+     - 148,784
+     - +0.049
+     - 0
+     - +0.118
+     - 0
+     - 0
+     - 2.78 cells, 7.84 die
+     - r28_frequency_estimate.rst
 
-runs/signoff.csv holds the figures of the record run of r25 on release
-2.2's layout (``ins``), and those of r21 on release 2.1's (``ins-eco2``),
+runs/signoff.csv holds the figures of the record run of r28 on release
+2.3's layout (``ins``), and those of r21 on release 2.1's (``ins-eco2``),
 as the sign-off tool wrote them with ``--record``; it is generated and is
 renewed the same way. Release 1.1's rows (r15) stay at fc069ce.
