@@ -3,7 +3,7 @@
 #   make vectors      regenerate the bench cases from the reference model
 #   make model-test   self-tests of the reference model
 #   make depth-sets   the depth case over 400 data sets in the reference model
-#   make depth-study  the depth case under other trim rules over 2,200 data sets (model/depth_study.py)
+#   make depth-study  the depth case under other frequency rules over 2,200 data sets (model/depth_study.py)
 #   make bench        bench runs in the project's simulator (tools/sim.mk)
 #   make signoff-bench  lock, design and bench checks of the sign-off tool
 #   make place        synthesis, floorplan, scan flop swap and placement
@@ -70,9 +70,9 @@ model-test:
 depth-sets:
 	$(PYTHON) model/depth_sets.py --sets 200 --prefixes 0,192
 
-# the depth case under the specification's trim and other trim rules, over
-# two groups of 1,100 data sets (about 12 minutes on 12 processes); a study,
-# not a check, and outside CI
+# the depth case under the specification's frequency estimate, release
+# 2.2's trim and other rules, over two groups of 1,100 data sets (about 18
+# minutes on 7 processes); a study, not a check, and outside CI
 DEPTH_STUDY_PROCESSES ?= 8
 .PHONY: depth-study
 depth-study:

@@ -73,8 +73,9 @@ Where the power goes
 
 Below the macro accounting, the simulated power splits by group as the
 sign-off power check gives it (``make power-breakdown`` splits it further
-by unit and register, r17). Release 1.1 is run r16, release 2.0 run r20
-and release 2.2 run r25, each at the peak workload's window.
+by unit and register, r17). Release 1.1 is run r16, release 2.0 run r20,
+release 2.2 run r25 and release 2.3 the record run of r28 on the layout
+that r29 rebuilt, each at the peak workload's window.
 
 .. list-table::
    :header-rows: 1
@@ -83,30 +84,37 @@ and release 2.2 run r25, each at the peak workload's window.
      - release 1.1 (mW)
      - release 2.0 (mW)
      - release 2.2 (mW)
+     - release 2.3 (mW)
    * - clock network
      - 43.90
      - 33.20
      - 30.06
+     - 31.59
    * - registers
      - 106.75
      - 87.75
      - 87.89
+     - 90.54
    * - combinational logic
      - 37.20
      - 37.08
      - 36.01
+     - 38.82
    * - macros, simulated accesses
      - 32.17
+     - 32.18
      - 32.18
      - 32.18
    * - simulated in all
      - 220.02
      - 190.20
      - 186.13
+     - 193.13
    * - with every macro accessed each cycle (sign-off ``power_mw``)
      - 382.31
      - 352.49
      - 348.42
+     - 355.42
 
 Release 2.0 gains its saving from clock gates on rarely loaded register
 banks, smaller leaf buffers in the clock tree, spare flip-flops with their
@@ -114,7 +122,10 @@ clocks tied off, and power recovery on cells with slack
 (doc/power_recovery.rst). The macros' share is unchanged, since the peak
 counts every macro accessed in every cycle. Release 2.2's new layout has
 shorter clock trees (insertion up to 0.45 ns less at the slow corner) and
-draws 4.1 mW less in the clock network.
+draws 4.1 mW less in the clock network. Release 2.3's frequency estimate
+adds 7.0 mW, most of it in the registers that count and sum every sample;
+the estimate unit's other registers sit behind a clock gate of their own
+(r28).
 
 Typical workload
 ================
