@@ -4,8 +4,11 @@
 # tests, and the layout with the checks that read it. Inside the layout chain,
 # steps that need only the placement run beside the routing, and the sign-off
 # tool's layout checks start as soon as the routed layout is there, beside
-# the rest. They leave out its router check, which the whole sign-off run
-# makes: the router's own violation reports and the routed check stand in.
+# the rest. Those layout checks leave out its router check, which the whole
+# sign-off run makes: the router's own violation reports and the routed
+# check stand in. The equivalence proof of the routed netlist runs last,
+# after the early and layout checks: beside them it once ran out of its time
+# budget undecided, where alone it ends in under two minutes.
 # A step that fails is counted, and later steps that need its output
 # still run where they can. The thread counts keep the machine's 15 cores at
 # most full. The last line gives the totals, and build/ci/times.txt the time
@@ -51,9 +54,9 @@ layout_chain() {
   step final-check
   step routed-check
   step lef-compare
-  step equiv-final
   step gate-checks-final
   wait
+  step equiv-final
 }
 
 begin=$(date +%s)
