@@ -10,10 +10,75 @@ flat hard block on IHP SG13G2, 5600 x 1400 um, with 19 SRAM macros inside.
 
 These notes give what the chip around the block must provide and what the
 hand-off views hold. The ports and registers are in the interface
-specification. The current hand-off is release 2.2, a full-layer layout
+specification. The current hand-off is release 2.3, a full-layer layout
 built from synthesis by the committed flow, with its views written by
-``make views`` and signed off in the release run r25. A figure that comes
+``make views`` and signed off in the release run r29. A figure that comes
 from an earlier layout names its run.
+
+Release 2.3
+===========
+
+Release 2.3 replaces the trackers' frequency trim by a frequency estimate,
+so the netlist, placement, clock trees and every mask are new. Every signal
+pin stands where release 1.1's LEF has it, and the outline, pins, supply
+straps and obstructions are unchanged (``make lef-compare``).
+
+The chip sees these changes in function (interface specification):
+
+* ``TRIM_STEP`` no longer sets a step. At 0 it keeps each tracker's
+  frequency word at its bin centre, as before; any other value lets the
+  tracker's frequency estimate set the word. Software that wrote 1024 for
+  2.2 keeps its setting. A carrier at the design specification's depth case
+  is cancelled by about 31.6 dB at the median and 26 dB or more on every
+  data set tried, a carrier 6 dB weaker by about 25 dB in place of 12
+  (design specification, "Frequency estimate").
+* ``TRIM_INTERVAL`` is read and written as before and has no effect.
+
+And these in the views:
+
+* The timing models have new figures throughout. Against 2.2's functional
+  models at the slow corner, clock to output moves by -1.02 to +1.68 ns
+  (``out_q[5]`` and ``out_q[10]``), output transitions by -1.32 to
+  +0.78 ns, input setup by -1.17 to +0.80 ns (``trst_n`` and
+  ``in_sym_start``) and input hold by -0.72 to +0.71 ns; at the fast corner
+  input hold moves by -0.28 to +0.29 ns. ``ring_clk``'s minimum period in
+  the models rises from 5.15 to 8.21 ns at the slow corner, far inside its
+  40 ns period. The clock insertion delays change as in the table below,
+  so the chip's own trees must be balanced again against the new models.
+* The LEF's antenna figures differ from 1.1's on 143 of the 157 pins that
+  carry them.
+* Metal5 signal wiring now comes within 0.32 um of the south edge and
+  0.46 um of the north edge of the outline (11.84 and 16.26 um in 2.2),
+  still inside it (``make edge-clearance``, r29).
+
+.. list-table::
+   :header-rows: 1
+
+   * - insertion, slow corner (ns)
+     - release 2.2
+     - release 2.3
+   * - ``clk``
+     - 2.252 to 2.796
+     - 2.220 to 2.789
+   * - ``ring_clk``
+     - 1.418 to 1.462
+     - 1.322 to 1.363
+   * - ``tck``
+     - 3.050 to 3.188
+     - 3.371 to 3.516
+   * - ``tck_core`` (scan mode)
+     - 3.033 to 3.586
+     - 3.090 to 3.666
+   * - ``tck_ring`` (scan mode)
+     - 3.288 to 3.362
+     - 3.437 to 3.525
+
+The power at the peak workload is 355.42 mW (348.42 in 2.2), and the
+static drop at the peak 0.591% on VDD and 0.636% on VSS (r29).
+
+With the kit's standard cell Liberty (release 0.1.4) the block misses
+setup at the slow corner by 0.083 ns on one path inside it (below, "Timing
+models"); it is signed off with the flow platform's copy (0.1.3).
 
 Release 2.2
 ===========
@@ -35,7 +100,7 @@ The chip sees these changes in function (interface specification):
   ``TRIM_STEP`` for 2.1 keeps its setting; a carrier at the design
   specification's depth case is cancelled by about 31 dB at the median in
   place of 27, and a carrier 6 dB weaker than that by about 12 in place of
-  22 (design specification, "Frequency trim").
+  22 (the design specification of release 2.2, "Frequency trim").
 
 And these in the views:
 
@@ -644,8 +709,8 @@ What the views leave out
 ------------------------
 
 * The timing models hold only the port arcs and the clock insertion
-  delays. Paths inside the block are not in them. They were signed off in
-  r20 with 218 ps of setup and 110 ps of hold margin.
+  delays. Paths inside the block are not in them. Release 2.3's were
+  signed off in r29 with 49 ps of setup and 118 ps of hold margin.
 * The models leave out the exceptions that name an end point, which are the
   bounds and hold exceptions between the three asynchronous clocks. The
   chip must treat ``clk``, ``ring_clk`` and ``tck`` as asynchronous, as the
@@ -653,13 +718,15 @@ What the views leave out
 * ``scan_mode`` has no arc in any model. It must be static.
 * The models and the SDC are timed with the flow platform's standard cell
   Liberty (release 0.1.3), which sign-off reads. The kit's newer release
-  (0.1.4) is slower on some cells, which no model can show. On the 2.0
-  layout (``make liberty-compare`` on sign-off's extraction of the same
-  DEF, after r19) the worst path inside the block has +0.069 ns of setup at
-  the slow corner with it (+0.217 ns with 0.1.3) and +0.103 ns of hold at
-  the fast corner (+0.110 ns). Logic paths on long wires lose the most. The
-  chip should be timed with the release that the block was signed off
-  with.
+  (0.1.4) is slower on some cells, which no model can show. On the 2.3
+  layout (``make liberty-compare`` on sign-off's extraction of the release
+  run r29) the worst path inside the block misses setup at the slow corner
+  by 0.083 ns with 0.1.4 in ``func`` and ``bist`` (+0.046 ns with 0.1.3),
+  on one endpoint: ``u_stats.sweep`` to the address of bank 3's statistics
+  macro, whose next endpoint has +0.010 ns. Hold at the fast corner is
+  +0.109 ns with 0.1.4 (+0.118 ns with 0.1.3). Logic paths on long wires
+  lose the most. The chip must be timed with 0.1.3, the release that the
+  block was signed off with.
 * The SPEF comes from the layout tool's own extraction, with the cut
   resistances of the technology LEF, not from the extraction that sign-off
   runs. The worst path inside the block at the slow corner reads +0.201 ns

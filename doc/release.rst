@@ -2,6 +2,45 @@
 Releases
 ========
 
+Release 2.3
+===========
+
+Release 2.3 mends the one fault of 2.2 that simulation at its ports left:
+the canceller missed the specification's depth case on a few data sets in
+a thousand (24.8 dB at the least in the reference model). Each tracker now
+sets its frequency word from an estimate of the carrier's frequency, made
+from sums of its own input turned down by its NCO over segments of 512
+valid samples, in place of the sign trim (design specification, "Frequency
+estimate"). In the reference model the case reaches 26 dB on every one of
+2,200 data sets (least 26.22 dB, median 31.6), and carriers 3 and 6 dB
+weaker are cancelled by about 28 and 25 dB where 2.2 gave 23 and 12 (r28).
+``TRIM_STEP`` at 0 still keeps the word at the bin centre, and any other
+value now turns the estimate's changes on; ``TRIM_INTERVAL`` is kept as a
+register and no longer used.
+
+The bench case ``depth`` on data set 400 fails on 2.2's RTL and passes on
+2.3's, and ``make depth-sets`` passes. The block was laid out anew from
+synthesis. It was made at commit b6cea73, and its release run r29
+(runs/r29_release.rst) passed the whole sign-off on it, with the kit's
+extra DRC rules clean.
+
+Known weaknesses of 2.3
+-----------------------
+
+* The frequency estimate adds about 0.31 mm2 of cells, so the layout fills
+  66.4% of the core, outside the 62% +/- 1 point rule from which the
+  outline was fixed; the outline stays and the miss stands in
+  signoff/pending (r28).
+* A carrier drifting by 0.1 bin over fourteen frames is cancelled 0.7 dB
+  worse at the median than in 2.2 (21.6 against 22.3 dB, r28).
+* The setup margin at the slow corner is +0.049 ns, on the statistics
+  sweep to a macro, under the project's aim of +0.10 ns (r28).
+* With the kit's standard cell Liberty (release 0.1.4) that path misses
+  setup at the slow corner by 0.083 ns; the block is signed off with the
+  flow platform's copy (0.1.3), and the chip must be timed with it (r29).
+* 2.2's weaknesses stand but for the depth case, the weaker carriers and
+  the trim probe.
+
 Release 2.2
 ===========
 

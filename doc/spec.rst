@@ -225,10 +225,11 @@ Depth
   least 26 dB within nine frames. The depth is the power of the carrier over
   that of its remainder in ``e``, averaged over the tenth to the fourteenth
   frame that hold the carrier. Its tracker starts in the fifth frame, so the
-  trim has five frames to settle. In the reference model the median depth
-  is about 31 dB with QPSK data at 3000 rms per part, and the bins on either
-  side of the two that hold the carrier (599 and 602) lose less than 0.3 dB
-  of their data (run r24).
+  frequency estimate has five frames to settle. In the reference model the
+  median depth is about 31.6 dB with QPSK data at 3000 rms per part, the
+  least over 2,200 data sets 26.2 dB, and the bins on either side of the
+  two that hold the carrier (599 and 602) lose 0.15 and 0.17 dB of their data
+  at the median (run r28).
 
 Receive window (``ins_window``)
 -------------------------------

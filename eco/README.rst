@@ -9,9 +9,9 @@ can still go in on the spare cells with metal and via changes only. Release
 function is in the RTL, and ECO 1's patch, stage, configuration and
 equivalence hints stay at the release 1.1 commit fc069ce, which rebuilds both
 releases (doc/release.rst). Release 2.1 was ECO 2 on release 2.0, described
-below. Release 2.2 is a new full-layer layout that holds ECO 2's constraints
-in constraints/ and needs none of its spares, and this folder keeps the
-method for the next ECO.
+below. Releases 2.2 and 2.3 are new full-layer layouts that hold ECO 2's
+constraints in constraints/ and need none of its spares, and this folder
+keeps the method for the next ECO.
 
 ECO 2: the resets' removal in scan shift
 ========================================

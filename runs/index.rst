@@ -341,6 +341,17 @@ and router DRC count start with the first routed run.
      - 0
      - 2.78 cells, 7.84 die
      - r28_frequency_estimate.rst
+   * - r29
+     - b6cea73
+     - release 2.3 from a clean clone beside the lock, SIGNOFF PASS; the kit's extra DRC rules, edge clearances and Liberty comparison on its GDS
+     - 178,532
+     - +0.049
+     - 0
+     - +0.118
+     - 0
+     - 0
+     - 2.78 cells, 7.84 die
+     - r29_release.rst
 
 runs/signoff.csv holds the figures of the record run of r28 on release
 2.3's layout (``ins``), and those of r21 on release 2.1's (``ins-eco2``),
