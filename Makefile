@@ -9,6 +9,8 @@
 #   make place        synthesis, floorplan, scan flop swap and placement
 #   make early        sign-off's constraint check on the placed design, every mode
 #   make equiv        equivalence of the synthesized netlist with the RTL
+#   make equiv-final  the routed netlist proved equal to the synthesized one, after make equiv
+#   make equiv-final-mutant  that proof on a routed netlist with two outputs crossed, which must not pass
 #   make gate-checks  scan shift, memory test and four-state checks on the netlist
 #   make ci           everything that continuous integration runs
 #   make gds          clock trees, routing, ECO stage, merged and filled GDS

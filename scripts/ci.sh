@@ -6,9 +6,8 @@
 # tool's layout checks start as soon as the routed layout is there, beside
 # the rest. Those layout checks leave out its router check, which the whole
 # sign-off run makes: the router's own violation reports and the routed
-# check stand in. The equivalence proof of the routed netlist runs last,
-# after the early and layout checks: beside them it once ran out of its time
-# budget undecided, where alone it ends in under two minutes.
+# check stand in. The equivalence proofs run last: the synthesized netlist
+# against the RTL, then the routed netlist against the synthesized one.
 # A step that fails is counted, and later steps that need its output
 # still run where they can. The thread counts keep the machine's 15 cores at
 # most full. The last line gives the totals, and build/ci/times.txt the time
