@@ -352,6 +352,17 @@ and router DRC count start with the first routed run.
      - 0
      - 2.78 cells, 7.84 die
      - r29_release.rst
+   * - r30
+     - 6d34eb0
+     - the routed netlist's equivalence proof in two links, through the synthesized netlist; CI from a clean clone, 17 of 17
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r30_equivalence.rst
 
 runs/signoff.csv holds the figures of the record run of r28 on release
 2.3's layout (``ins``), and those of r21 on release 2.1's (``ins-eco2``),
