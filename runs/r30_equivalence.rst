@@ -32,66 +32,51 @@ Trials
    * - routed netlist against the RTL, synthesis stages as hints (the
        proof of 2f0f5ba)
      - 2, alone on the machine
-     - no verdict after 360 s and after 300 s; both stopped by hand
+     - no verdict after 360 s and after 300 s; both stopped there
    * - synthesized netlist against the RTL, synthesis stages as hints
        (``make equiv``)
      - 11 (one beside the trial above, one beside a CI run)
-     - EQUIVALENT in 31 to 40 s in all 11
+     - equal in 31 to 40 s in all 11
    * - routed netlist against the synthesized netlist, no hints
      - 4 (one on 6 threads beside the first trial)
-     - EQUIVALENT in 6 s in all 4
+     - equal in 6 s in all 4
    * - routed netlist with ``out_i[0]``'s output buffer fed from the net
        that feeds ``out_i[1]``'s, against the synthesized netlist
        (``make equiv-final-mutant``)
      - 1
-     - INCONCLUSIVE (exit 2) in 51 s: does not pass
-   * - routed netlist with one and2 of the FFT's twiddle multiplier made
-       an or2, against the synthesized netlist
+     - no answer (exit 2) in 51 s: does not pass
+   * - routed netlist with one and2 (instance ``_130007_``) made an or2,
+       against the synthesized netlist
      - 1
-     - INCONCLUSIVE (exit 2) in 13 s: does not pass
+     - no answer (exit 2) in 13 s: does not pass
 
 A twelfth run of the synthesized netlist's proof was left out of the
 count: its script was rewritten while it ran, and its exit status is the
-rewrite's, though its log ends EQUIVALENT.
+rewrite's, though its log ends with a proof.
 
 The hints are the synthesis stages, which describe the synthesized netlist;
-the routed one differs from it by repair, scan and the ECO stage, and the
-search on the multiplier then depends on the order in which its threads
-meet the points. Each link of the chain meets only netlists that its
-search can match: the hints fit the synthesized netlist exactly, and the
-routed netlist keeps the synthesized one's structure apart from buffers,
-sizes and the scan flops. Both links claim that each power-up of the
+the routed one differs from it by repair, scan and the ECO stage. Why the
+search on the multiplier ends within two minutes in some runs and stalls in
+others was not found; the runs differ in nothing that the job sets. In
+the chain, the hints fit the synthesized netlist exactly, and the routed
+netlist keeps the synthesized one's structure apart from buffers, sizes,
+the scan flops and the ECO stage's cells. Both links claim that each power-up of the
 candidate acts as one of the golden, under the same held inputs and the
 same ports, so the routed netlist is proved against the RTL.
 
 ``make equiv-final`` now runs ``make equiv`` and then the second link;
-``make equiv-place`` takes the same chain for the placed netlist.
+``make equiv-place`` takes the same chain for the placed netlist (not run
+in r30).
 
-Verdict lines
-=============
+Results
+=======
 
-Synthesized netlist against the RTL (build/equiv/run.log)::
-
-  Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate
-  of mode replace, with registers free (not paired one to one), assuming
-  inputs held at constants: scan_en=0, scan_mode=0; ...; boxes, compared
-  at their pins alone: 19
-
-Routed netlist against the synthesized one (build/equiv-final/run.log)::
-
-  Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate
-  of mode replace, ...; boxes, compared at their pins alone: 19; instances
-  dropped: 0 in the golden, 211684 in the candidate; cells of the
-  candidate that only load a net let off: 20
-
-The 211,684 dropped instances are the routed netlist's fill and decap
-cells (74,032 and 137,652), which have no pin but supplies; the 20 let off
-are its antenna diodes (sg13g2_antennanp), which only load a net.
-
-The bad input (build/equiv-final-mutant/run.log)::
-
-  Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the
-  registers was found; ...
+Both links end equal, with 19 macros compared at their pins. The gate link
+leaves out the routed netlist's 211,684 fill and decap cells (74,032 and
+137,652), which have no pin but supplies, and lets off its 20 antenna
+diodes (sg13g2_antennanp), which only load a net. On the bad input the
+gate link finds no relation between the registers and ends with no answer.
+tools/README.rst holds the log excerpts.
 
 CI
 ==
