@@ -25,9 +25,11 @@ straps and obstructions are unchanged (``make lef-compare``).
 
 The chip sees these changes in function (interface specification):
 
-* ``TRIM_STEP`` no longer sets a step. At 0 it keeps each tracker's
-  frequency word at its bin centre, as before; any other value lets the
-  tracker's frequency estimate set the word. Software that wrote 1024 for
+* ``TRIM_STEP`` no longer sets a step. At 0 the frequency estimate
+  changes no frequency word: a tracker that starts with 0 keeps its bin
+  centre, as before, and 0 written after a change leaves the word where
+  that change put it. Any other value lets the tracker's frequency
+  estimate set the word. Software that wrote 1024 for
   2.2 keeps its setting. A carrier at the design specification's depth case
   is cancelled by about 31.6 dB at the median and 26 dB or more on every
   data set tried, a carrier 6 dB weaker by about 25 dB in place of 12

@@ -276,8 +276,10 @@ All registers are 16 bits. Fields not listed read 0. Reset values apply after
      - ``TRIM_STEP``
      - RW
      - 0
-     - 15:0 0 keeps each tracker's frequency word at its bin centre; any
-       other value lets the tracker's frequency estimate set it
+     - 15:0 0: the frequency estimate changes no frequency word, so a
+       tracker that starts with 0 keeps its bin centre and one that has
+       been changed keeps the word its last change set; any other value
+       lets the estimate set the word
    * - 0x08
      - ``TRIM_INTERVAL``
      - RW

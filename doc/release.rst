@@ -14,9 +14,10 @@ valid samples, in place of the sign trim (design specification, "Frequency
 estimate"). In the reference model the case reaches 26 dB on every one of
 2,200 data sets (least 26.22 dB, median 31.6), and carriers 3 and 6 dB
 weaker are cancelled by about 28 and 25 dB where 2.2 gave 23 and 12 (r28).
-``TRIM_STEP`` at 0 still keeps the word at the bin centre, and any other
-value now turns the estimate's changes on; ``TRIM_INTERVAL`` is kept as a
-register and no longer used.
+``TRIM_STEP`` at 0 makes the estimate change no frequency word (a tracker
+that starts with 0 keeps its bin centre, and one already changed keeps the
+word its last change set), and any other value turns the estimate's changes
+on; ``TRIM_INTERVAL`` is kept as a register and no longer used.
 
 The bench case ``depth`` on data set 400 fails on 2.2's RTL and passes on
 2.3's, and ``make depth-sets`` passes. The block was laid out anew from

@@ -124,7 +124,8 @@ Error product
 
 Accumulate (delayed LMS, loop delay 9 cycles)
   ``a(t+9) = sat32(a(t+8) + (g(t) >>> MU))`` for each part when ``v(t)`` is 1
-  and the tracker was active at ``t``; otherwise ``a(t+9) = a(t+8)``.
+  and the tracker was active at ``t``, with ``MU`` as the register holds it
+  in cycle ``t + 8``; otherwise ``a(t+9) = a(t+8)``.
 
   So the amplitude used for the sample at ``t`` includes the updates of every
   valid sample up to ``t - 9``. In hardware the loop is: rebuild 2 cycles,

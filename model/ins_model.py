@@ -7,6 +7,16 @@ returns the bins in the order they leave the block, with a BREAK at each core
 reset, and fills in the expected value of every register read. Records that
 hold the sample port low for an unknown time are taken as long enough for the
 canceller's updates in flight to settle.
+
+A loop setting written between two sample records applies from the next
+sample on, to each of its uses. The block reads MU for the accumulate in
+the eighth cycle after a sample's own, and MU and TRIM_STEP for an estimate
+change in the second (design specification, "Canceller"). So an MU write
+that lands in the eight cycles from a valid sample's own, or an MU or
+TRIM_STEP write that lands in the two cycles from the sample that makes a
+change, gives bins that the model does not. The bench writes MU only while
+no samples flow, and case trim_write issues its TRIM_STEP writes 320
+samples after an estimate change is due.
 """
 
 import math
